@@ -22,13 +22,13 @@ architecture, get rows here in the same form.
      - serious
      - Output ``2m`` reads tone ``k`` as soon as input ``2m+1`` has stored tone ``k``, and a write of symbol
        ``2m+2`` tone ``k`` waits for output ``2m+1``'s read. Each input symbol has one symbol period.
-     - ``test=stbc1``
+     - ``test=stbc``
    * - R2
      - Input ``x(2m+1) = (-2048, 100)``. The Alamouti negation gives +2048, which a 12-bit lane sample wraps to -2048
        or saturates to 2047, so the output is 1535 or -1536 where the model gives 1536.
      - serious
      - Lane samples are 13 bits.
-     - ``test=stbc1``, ``test=stbc2``
+     - ``test=stbc``
    * - R3
      - The weights for packet B are loaded during packet A, and ``sld_last`` in symbol 7 swapped the set before
        symbol 8, so the rest of packet A was steered with B's weights. The RU map changed on a different symbol.
@@ -70,7 +70,7 @@ architecture, get rows here in the same form.
        which breaks Alamouti combining.
      - serious
      - Settings take effect only at a packet start, and an STBC packet has an even number of symbols.
-     - ``test=stbc_apply``
+     - ``test=stbc``
    * - R9
      - ``rst_n`` falling in mid-cycle. The synchronous-reset ``tin_ready`` flop stayed high into the edge at which
        the input register was reset, so the upstream counted a tone that was lost. An ``sld_last`` word could vanish
@@ -156,3 +156,62 @@ These were found by the bench and the project's own checks during the first impl
      - serious
      - A repeater for each group of register or macro clock pins more than 45 um from their driver.
      - The flow's clock slew check after the tree and the sign-off clocks check.
+
+Cases from a second review of the plan
+--------------------------------------
+
+A second review of the plan worked five more cases through it. The first was already handled by the design and
+needed only a test. The other four changed the RTL and the Interface document.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 30 20
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - Apply A1 (direct) is armed and packet P1's first tone is taken. While that tone waits for its strobe, apply
+       A2 (STBC, the other set, other shifts) is written. If A2 were armed then, P1's input side would run on A1 and
+       its pipeline on A2.
+     - serious
+     - No change. A packet start taken at the input holds the core's copy of the transfer register off until that
+       tone has left the entry register, so A2 is armed only after P1's first tone issues. P1 runs on A1 throughout
+       and P2 on A2.
+     - ``test=apply_race``
+   * - C2
+     - The engine loads set 1 up to ``sld_last`` and goes straight on with its next words before software has
+       applied set 1. The port still took them into set 1, which overwrote the finished set and cleared
+       ``SET1_COMPLETE``, so the set applied later was a mix of two loads.
+     - serious
+     - A complete load set closes the port (``sld_ready`` low) until it is applied and a packet start makes it
+       active, or until an apply with the new ``CONTROL`` bit ``DISCARD_LOAD`` frees it. The set that stops being
+       active is freed at once.
+     - ``test=steer_lock``
+   * - C3
+     - ``rst_n`` falling a few ps before a ``clk`` edge. The asynchronous clear of the synchronizer chain dropped the
+       early reset between edges, and that reset goes straight to synchronous-reset D inputs and to clock-gate
+       enable overrides, so at that edge each flop could take the reset or miss it, with no timing to decide which.
+     - serious
+     - Both reset synchronizers are fully synchronous. The reset enters only the D pin of the first stage, and both
+       outputs come from flops and change only at a rising edge. The ready reset still leads the logic reset by one
+       edge and is released no earlier. A reset must now be held for three cycles with its clock running.
+     - ``checks/reset_sync.sh``
+   * - C4
+     - ``rst_n`` in the middle of a steering load. The words before the reset were lost, the engine went on with
+       the rest, and its ``sld_last`` word marked a set complete that held stale groups. A change of the active set
+       in the middle of a load had the same outcome.
+     - serious
+     - New input ``sld_first``. A load is kept only from a word with ``sld_first``, words before it are taken and
+       dropped, and only a load that runs from ``sld_first`` to ``sld_last`` with no reset or set change in between
+       marks its set complete.
+     - ``test=steer_reset``
+   * - C5
+     - ``rst_n`` in the middle of a packet, then an apply. The upstream went on with the rest of the cut packet, and
+       its tones reached the IFFTs on the new settings without a packet start.
+     - serious
+     - After a core reset the block takes and drops tones until it takes one with ``tin_packet_start``. The dropped
+       tones give no output and no status.
+     - ``test=core_reset``

@@ -21,13 +21,14 @@ Clocks and resets
      - Core clock, 1.0 GHz. Every ``tin_``, ``tout_`` and ``sld_`` port is timed to it.
    * - ``rst_n``
      - in
-     - Core reset, active low, asserted asynchronously, released inside on ``clk``.
+     - Core reset, active low. Sampled on ``clk``, so both assertion and release take effect at ``clk`` edges.
    * - ``cfg_clk``
      - in
      - Configuration clock, 200 MHz, asynchronous to ``clk``. The ``reg_`` ports are timed to it.
    * - ``cfg_rst_n``
      - in
-     - Configuration reset, active low, asserted asynchronously, released inside on ``cfg_clk``.
+     - Configuration reset, active low. Sampled on ``cfg_clk``, so both assertion and release take effect at
+       ``cfg_clk`` edges.
 
 Each reset can be asserted alone at any time. What each does is listed under `Resets`_.
 
@@ -81,8 +82,9 @@ may rise and fall freely, and the offered tone may change while ``tin_ready`` is
 arrive. In direct mode a sample slot carries the STS of the same number. In STBC mode slot 0 carries spatial stream
 0 and slot 1 spatial stream 1, and slots 2 and 3 are ignored.
 
-``tin_ready`` is low while ``rst_n`` is asserted, and from the reset until the first apply after it is armed (see
-`Settings and apply`_). Otherwise it is low whenever the block cannot take the next tone: in direct mode while the
+``tin_ready`` is low during a core reset as given under `Resets`_, and from the reset until the first apply after it is
+armed (see `Settings and apply`_). After a core reset the block then takes and drops tones until it takes one with
+``tin_packet_start``. Otherwise it is low whenever the block cannot take the next tone: in direct mode while the
 entry register is occupied (a first tone waits for its strobe, or the pipeline has not yet taken the tone), in STBC
 mode while the buffer has no free word, and after a change out of STBC mode until the last stored pair has been
 read. The pipeline takes at most one tone every ``ceil(16 / LANES)`` cycles.
@@ -116,7 +118,7 @@ IFFT output
      - IFFT symbol strobe. One cycle high releases the next symbol.
 
 All ``tout_`` outputs come from flops. While ``tout_valid`` is low the other outputs hold their last values. From
-the first edge of ``rst_n`` they are zero until the next tone leaves.
+the edge of a core reset at which ``tin_ready`` goes low they are zero until the next tone leaves.
 
 Symbol timing
 ~~~~~~~~~~~~~
@@ -162,16 +164,40 @@ Steering load port
      - in
      - Coefficients ``Q[r][c]`` for ``c`` = 0 to 3. Coefficient ``c`` is ``sld_data[32c+31:32c]``, with I in the
        low 16 bits and Q in the high 16 bits, two's complement with 14 fraction bits.
+   * - ``sld_first``
+     - 1
+     - in
+     - First word of a set. A load is kept only from a word with this marker.
    * - ``sld_last``
      - 1
      - in
-     - Last word of a set. Marks the set complete.
+     - Last word of a set. Completes a load that began with ``sld_first``.
 
 The steering store holds two sets of 128 groups for each row. The load port always writes the load set, which is the
 set that is neither active nor armed. When the armed set differs from the active set there is no load set, and
-``sld_ready`` stays low. Each word taken sets the load set's bit ``SET0_COMPLETE`` or ``SET1_COMPLETE`` to its
-``sld_last``, so the bit is set by the last word of a set and cleared by any later word into that set. ``sld_ready`` is low while ``rst_n`` is
-asserted and while the skid buffer is full.
+``sld_ready`` stays low.
+
+A load runs from a word with ``sld_first`` to a word with ``sld_last``. A word with both markers is a complete load
+of one word. Words are kept, which means written into the load set, only from a word with ``sld_first`` on. After
+``rst_n``, after the load set changes and after an apply with ``DISCARD_LOAD`` is armed, words without ``sld_first``
+are taken and dropped until one with ``sld_first`` is taken. ``sld_ready`` behaves as usual for dropped words, so
+the engine never waits for them. A word with ``sld_first`` in the middle of a load starts the load again.
+
+Taking the ``sld_last`` word of a load that began with ``sld_first``, with no reset or set change in between, sets
+the load set's bit ``SET0_COMPLETE`` or ``SET1_COMPLETE``. A complete load set is protected: ``sld_ready`` is low from
+the next cycle until software applies the set or discards it. A set's complete bit is cleared:
+
+- by ``rst_n``,
+- when a word with ``sld_first`` and without ``sld_last`` is taken into the set,
+- when a packet start makes the other set active, because the set then becomes the load set,
+- for the set that is not active, when an apply written with ``DISCARD_LOAD`` is armed.
+
+The active set keeps its complete bit while it is active. So after ``sld_last`` the next word waits until software
+either applies the set, so that the next packet start makes it active and frees the other set for loading, or
+discards it. A word taken at the edge at which a ``DISCARD_LOAD`` apply is armed is still written, but the discard
+acts after it, so the set's complete bit is cleared and the next kept word must carry ``sld_first``.
+
+``sld_ready`` is also low while the skid buffer is full, and during a core reset as given under `Resets`_.
 
 A steering write and a tone read of the same macro never meet in one cycle. The read goes first and the write waits
 in the skid buffer, so writes may stall but tone reads never do. They always address different sets, so their order
@@ -234,7 +260,9 @@ Register map
      - W
      - 0
      - Bit 0 ``APPLY``: start an apply. Bit 1 ``CLEAR_STICKY``: written with ``APPLY``, clears the core's sticky
-       bits when the core takes that apply. Reads zero.
+       bits when the core takes that apply. Bit 2 ``DISCARD_LOAD``: written with ``APPLY``, clears the complete bit
+       of the set that is not active when the core takes that apply, and makes the load port wait for
+       ``sld_first`` again. Bits 1 and 2 have no effect without ``APPLY``. Reads zero.
    * - 0x01
      - ``STATUS``
      - R
@@ -295,7 +323,8 @@ core and a packet start makes them active.
    * - 6
      - ``SET0_COMPLETE``
      - 0
-     - Set 0 has been loaded up to a word with ``sld_last``.
+     - Set 0 holds a load that ran from ``sld_first`` to ``sld_last``. While set 0 is the load set, the load port
+       is closed. See `Steering load port`_ for what clears it.
    * - 7
      - ``SET1_COMPLETE``
      - 0
@@ -319,7 +348,7 @@ reset), the armed settings (``clk``) and the active settings (``clk``).
 2. A write of ``APPLY`` copies the staging registers into the transfer register and raises a request to the core,
    unless a request is already in flight. Then the apply is queued and ``APPLY_QUEUED`` is set, and it starts, with
    the staging values of that moment, as soon as the one in flight completes. Further applies while one is queued
-   merge with it.
+   merge with it, and the merged apply carries ``CLEAR_STICKY`` and ``DISCARD_LOAD`` if any of them had it.
 3. The core copies the transfer register into the armed settings and acknowledges. The transfer register changes
    only when a request starts, so the copy is never torn. While a packet start has been taken at the input but has
    not yet left the entry register, the core holds off the copy until it has.
@@ -411,29 +440,54 @@ half up to an integer, ``floor((z + 2^15) / 2^16)``, and saturated to -2048 to 2
 Resets
 ------
 
+Each reset is sampled on its own clock through a synchronizer, with no asynchronous path, so its clock must run
+while it is asserted. A reset must be held low for at least three cycles of its clock to be seen. Edges are counted
+from the first rising edge that samples the reset low.
+
+.. list-table:: Reset assertion
+   :header-rows: 1
+
+   * - Edge
+     - Core reset (``rst_n``, ``clk``)
+     - Configuration reset (``cfg_rst_n``, ``cfg_clk``)
+   * - 1 and 2
+     - Transfers are taken as usual.
+     - Accesses are taken as usual. The access taken at edge 2 is the last.
+   * - 3
+     - The last tone and steering word can be taken. ``tin_ready`` and ``sld_ready`` go low, and the ``tout_``
+       outputs are reset.
+     - ``reg_ack`` goes low.
+   * - 4
+     - The logic behind the ports is reset.
+     - The configuration logic is reset.
+
+A transfer taken before its port's ready goes low is in flight and is lost with the reset, like the rest of the
+pipeline. No transfer is taken at or after the edge at which the logic behind the port is reset. On release, the
+ready flops and the logic leave reset at the same edge, the third that samples the reset high, so an access in the
+first cycle after that is taken normally.
+
 ``rst_n`` alone
    The tone pipeline, the STBC buffer control and the steering skid buffer are emptied, and tones and steering words
-   in flight are lost. ``tout_valid`` and the other ``tout_`` outputs are low from the first edge of the reset. The armed and active settings return
-   to their reset values, ``CORE_RESET`` is set, the sticky bits and set-complete bits are cleared. The steering
-   macros keep their contents. ``tin_ready`` and ``sld_ready`` go low at the first edge of the reset, one edge
-   before the logic behind them is reset, and leave reset no earlier than that logic. After the reset ``sld_ready``
-   rises at once (set 1 is the load set), and ``tin_ready`` stays low until the first apply after the reset is
-   armed. An apply in flight during the reset is taken once the core leaves reset. The staging registers and the
-   register port are not touched.
+   in flight are lost. The armed and active settings return to their reset values, ``CORE_RESET`` is set, and the
+   sticky bits and set-complete bits are cleared. The steering macros keep their contents. After the reset
+   ``sld_ready`` rises at once (set 1 is the load set), and words are dropped until one with ``sld_first`` is taken.
+   ``tin_ready`` stays low until the first apply after the reset is armed. The block then takes and drops tones until
+   it takes one with ``tin_packet_start``. That tone and the rest of its packet are processed normally, and the
+   dropped tones give no output and set no status bit. A strobe that comes while no first tone waits still sets
+   ``LATE_SYMBOL``, as at any other time. An apply in flight during the reset is taken once the core leaves reset.
+   The staging registers and the register port are not touched.
 
 ``cfg_rst_n`` alone
    The staging registers return to their reset values, and an apply in flight or queued is dropped on the
-   configuration side. ``reg_ack`` is low from the first edge of the reset until it ends, so no access is taken in
-   reset. The core keeps its armed and active settings and goes on with traffic. A request that the core saw before
-   the reset completes there with the transfer register's values, which have no reset and do not change, and one it
-   did not see has no effect, so the core runs on either the old or the applied settings, never a mix. After the
-   reset a new apply is raised only once the core's acknowledge of the old request has been seen low.
+   configuration side. No access is taken while the configuration logic is in reset. The core keeps its armed and
+   active settings and goes on with traffic. A request that the core saw before the reset completes there with the
+   transfer register's values, which have no reset and do not change, and one it did not see has no effect, so the
+   core runs on either the old or the applied settings, never a mix. After the reset a new apply is raised only once
+   the core's acknowledge of the old request has been seen low.
 
-An access in the first cycle after either reset ends is taken normally.
-
-At power-up both resets must be asserted, and ``cfg_rst_n`` must have seen at least three rising edges of
-``cfg_clk`` before ``rst_n`` is released. Until then the configuration side's request has no defined value, and a
-core that leaves reset first could arm a transfer register that was never written.
+At power-up both resets must be asserted with both clocks running, and ``cfg_rst_n`` must have been sampled low at
+four rising edges of ``cfg_clk`` before ``rst_n`` is released. Until the fourth edge the configuration side's request
+has no defined value, and a core that leaves reset first could arm a transfer register that was never written.
 
 Scan
 ----

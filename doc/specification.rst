@@ -43,15 +43,16 @@ core through an apply handshake.
      - Top level. Instantiates the units below and has the parameter ``LANES`` (3 to 6, planned 4).
      - both
    * - ``smap_tone_in``
-     - Tone input register, ``tin_ready`` flop, input-side mode, the ``tout_strobe`` register, and the release of a
-       symbol's first tone by the strobe.
+     - Tone input register, ``tin_ready`` flop, input-side mode, the ``tout_strobe`` register, the release of a
+       symbol's first tone by the strobe, and the drop of tones after a core reset until the first packet start.
      - ``clk``
    * - ``smap_stbc``
      - Alamouti encoder, two ``smap_sram_2048x39``, the write and read schedule, and the read register, which is
        the entry register in STBC mode and holds a first tone until the strobe.
      - ``clk``
    * - ``smap_steer_store``
-     - Four ``smap_sram_256x128``, bank schedule, load port skid buffer, ``sld_ready`` flop, set-complete bits.
+     - Four ``smap_sram_256x128``, bank schedule, load port skid buffer, ``sld_ready`` flop, set-complete bits and
+       the wait for a load's first word.
      - ``clk``
    * - ``smap_pipe``
      - The tone pipeline. Holds ``smap_matrix``, ``smap_xbar``, the ``smap_lane`` copies, ``smap_adder``,
@@ -99,7 +100,7 @@ core through an apply handshake.
      - Two-flop synchronizer.
      - either
    * - ``smap_reset_sync``
-     - Reset synchronizer, asynchronous assert and synchronous release, with ``scan_mode`` bypass.
+     - Reset synchronizer, synchronous assertion and release, with ``scan_mode`` bypass.
      - either
 
 Each setting is used from a register that changes only at a packet start. In the pipeline a tone meets the steering
@@ -354,8 +355,15 @@ and each macro holds two sets of 128 groups.
   in three, so a full set of 512 words loads in at most 768 cycles while tones run at full rate.
 - The load port writes only the load set, which is the set that is neither active nor armed. While the armed set
   differs from the active set there is no load set and ``sld_ready`` stays low.
-- ``sld_last`` marks the set complete in a status bit and changes nothing else. The set in use is a staged setting
-  like mode, shifts and RU map, so all of them change together at a packet start.
+- A load is kept from a word with ``sld_first`` to a word with ``sld_last``. After a core reset, a change of the
+  active set or a discard, words are taken and dropped until one with ``sld_first`` arrives, so the set is never
+  marked complete over a load whose first words were lost. Dropped words never enter the skid buffer. The load
+  state is two flops at the port, one that records the first word and one that holds the previous active set to see
+  a change, so ``sld_first`` and ``sld_last`` feed only shallow logic into flops.
+- ``sld_last`` marks the set complete in a status bit, and a complete load set closes the port until it is applied
+  or discarded (``CONTROL`` bit ``DISCARD_LOAD``), so the engine cannot overwrite a finished set before software has
+  used it. The set that stops being active is freed at once. The set in use is a staged setting like mode, shifts
+  and RU map, so all of them change together at a packet start.
 
 Clocks, resets and crossings
 ----------------------------
@@ -401,10 +409,12 @@ An apply runs as a four-phase handshake:
 3. The acknowledge crosses back through ``smap_sync``, and the request falls.
 4. The core sees the request low and lowers the acknowledge. The request side sees it low, and the apply is done.
 
-The copy from the transfer register is a qualified crossing. The transfer register changes only when a request
-starts, and the core copies at least two ``clk`` edges after the request reaches its synchronizer. The paths from the
-transfer register and the request flop into the core are bounded by ``set_max_delay`` of one core period (1.0 ns),
-with the hold check removed, which leaves a full core period of margin before the copy.
+The transfer register also carries the apply's ``CLEAR_STICKY`` and ``DISCARD_LOAD`` bits, which act in the core at
+the edge that arms the apply. The copy from the transfer register is a qualified crossing. The transfer register
+changes only when a request starts, and the core copies at least two ``clk`` edges after the request reaches its
+synchronizer. The paths from the transfer register and the request flop into the core are bounded by
+``set_max_delay`` of one core period (1.0 ns), with the hold check removed, which leaves a full core period of margin
+before the copy.
 
 After ``cfg_rst_n`` a new request is raised only once the synchronized acknowledge is low, so a stale acknowledge can
 never complete it. Status bits kept in the core cross back through two-flop synchronizers, one per bit. Each bit is
@@ -413,21 +423,28 @@ meaningful alone, so a read that sees neighbouring bits from different cycles is
 Resets
 ~~~~~~
 
-Each reset is asserted asynchronously and released through ``smap_reset_sync`` in its own domain. Flops behind it use
-synchronous reset, because no ASAP7 scan flop has an asynchronous reset.
+Each reset enters ``smap_reset_sync`` in its own domain at the D pin of the first stage only, so assertion and
+release are both synchronous and every output of the synchronizer comes from a flop. Flops behind it use synchronous
+reset, because no ASAP7 scan flop has an asynchronous reset.
 
-- The synchronizer gives an early reset, and a late reset one flop after it. The logic takes the late reset.
-- The ready and acknowledge flops (``tin_ready``, ``sld_ready``, ``reg_ack``) are reset while either is asserted. They
-  go low one edge before the logic behind them is reset and leave reset no earlier, so no port takes a transfer on
-  the edge that resets its logic.
+- The chain ``stage1``, ``stage2`` is followed by one more flop. The early (ready) reset is taken from ``stage2``
+  and the late (logic) reset from the flop after it. The logic takes the late reset.
+- The ready and acknowledge flops (``tin_ready``, ``sld_ready``, ``reg_ack``) and the tone pipeline take the early
+  reset, which is the AND of ``stage2`` and the late-reset flop. They go low one edge before the logic behind them
+  is reset and leave reset no earlier, so no port takes a transfer on the edge that resets its logic.
+- Counting the edge that first samples a reset as the first, the ready flops take it at the third edge and the
+  logic at the fourth. The clock must run while the reset is asserted, and the reset must be held for at least
+  three cycles. The Interface document lists the edges.
 - Each clock gate passes the clock while its domain's reset is asserted, so gated flops take their synchronous reset.
+  The enable override uses the synchronizer's outputs only.
 - While ``rst_n`` is low the armed and active settings return to their defaults and ``CORE_RESET`` is set. After it,
-  ``tin_ready`` stays low until the first apply has been armed.
+  ``tin_ready`` stays low until the first apply has been armed, and tones are then dropped until a packet start, so
+  the rest of a packet cut by the reset never reaches the IFFTs.
 - While ``cfg_rst_n`` is low ``reg_ack`` stays low and the core keeps its settings.
 - ``scan_mode`` bypasses both reset synchronizers and turns every clock gate on.
 
-The reset pins are timed like other ports (40% of the period), so the ready flops and the late-reset flop see an
-assertion at the same edge. The outcome of each reset alone is given in the Interface document, section Resets.
+In functional mode a reset pin drives nothing but its synchronizer's first stage, so its input delay (40% of the
+period) bounds only that wire. The outcome of each reset alone is given in the Interface document, section Resets.
 
 Clock gates
 ~~~~~~~~~~~
@@ -633,8 +650,9 @@ Pins
      - 119
      - M6
    * - North
-     - ``sld_valid``, ``sld_ready``, ``sld_row`` (2), ``sld_group`` (7), ``sld_data`` (128), ``sld_last``
-     - 140
+     - ``sld_valid``, ``sld_ready``, ``sld_row`` (2), ``sld_group`` (7), ``sld_data`` (128), ``sld_first``,
+       ``sld_last``
+     - 141
      - M5
    * - South
      - ``reg_req``, ``reg_write``, ``reg_addr`` (8), ``reg_wdata`` (32), ``reg_ack``, ``reg_rdata`` (32), 75 pins.
@@ -644,10 +662,10 @@ Pins
      - M5
    * - All
      -
-     - 491
+     - 492
      -
 
-The densest edge is the north one, with 140 pins on 160 um, a pitch of about 1.1 um. West pins lie beside the STBC
+The densest edge is the north one, with 141 pins on 160 um, a pitch of about 1.1 um. West pins lie beside the STBC
 column, east pins below the steering macros, and south pins east of the STBC column. Pins on M5 are placed between
 the power straps. Signals route on M1 to M7, and
 M8 and M9 carry power only.
