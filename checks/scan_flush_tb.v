@@ -55,6 +55,7 @@ module smap_scan_flush_tb;
     .sld_row           (2'd0),
     .sld_group         (7'd0),
     .sld_data          (128'd0),
+    .sld_first         (1'b0),
     .sld_last          (1'b0),
     .reg_req           (1'b0),
     .reg_write         (1'b0),

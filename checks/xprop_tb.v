@@ -21,6 +21,7 @@ module smap_xprop_tb;
   reg  [1:0]   sld_row = 2'd0;
   reg  [6:0]   sld_group = 7'd0;
   reg  [127:0] sld_data = 128'd0;
+  reg          sld_first = 1'b0;
   reg          sld_last = 1'b0;
   reg          reg_req = 1'b0;
   reg          reg_write = 1'b0;
@@ -69,6 +70,7 @@ module smap_xprop_tb;
     .sld_row           (sld_row),
     .sld_group         (sld_group),
     .sld_data          (sld_data),
+    .sld_first         (sld_first),
     .sld_last          (sld_last),
     .reg_req           (reg_req),
     .reg_write         (reg_write),

@@ -26,6 +26,7 @@ RU_MAP_BASE = 0x10
 
 CONTROL_APPLY = 1 << 0
 CONTROL_CLEAR_STICKY = 1 << 1
+CONTROL_DISCARD_LOAD = 1 << 2
 
 MODE_STBC = 1 << 0
 MODE_TWO_STREAMS = 1 << 1
@@ -503,6 +504,8 @@ class SmapModel:
         self.stbc_overflow_seen = False
         self.ru_error_seen = False
         self.set_complete = [False, False]
+        self.load_open = False
+        self.dropping_tones = True
 
     # register port
     def reg_write(self, addr, data):
@@ -511,7 +514,8 @@ class SmapModel:
         check_unsigned(data, 32, "register data")
         if addr == CONTROL:
             if data & CONTROL_APPLY:
-                self.apply(clear_sticky=bool(data & CONTROL_CLEAR_STICKY))
+                self.apply(clear_sticky=bool(data & CONTROL_CLEAR_STICKY),
+                           discard_load=bool(data & CONTROL_DISCARD_LOAD))
         elif addr == MODE:
             self.staging.stbc = bool(data & MODE_STBC)
             self.staging.two_streams = bool(data & MODE_TWO_STREAMS)
@@ -555,36 +559,85 @@ class SmapModel:
         return word
 
     # settings
-    def apply(self, clear_sticky=False):
-        """Copies the staging registers into the armed settings, as the core does when it takes an apply."""
+    def apply(self, clear_sticky=False, discard_load=False):
+        """Copies the staging registers into the armed settings, as the core does when it takes an apply.
+
+        With discard_load the set that is not active loses its complete bit, and words without sld_first
+        are dropped until the next word with sld_first.
+        """
         self.armed = self.staging.copy()
         self.core_reset_seen = False
         if clear_sticky:
             self.late_symbol_seen = False
             self.stbc_overflow_seen = False
             self.ru_error_seen = False
+        if discard_load:
+            self.set_complete[1 - self.active.steer_set] = False
+            self.load_open = False
+
+    def adopt(self, settings):
+        """A packet start leaving the entry register: the settings become active.
+
+        A set that stops being active becomes the load set, free and without a load in progress.
+        """
+        if settings.steer_set != self.active.steer_set:
+            self.set_complete[self.active.steer_set] = False
+            self.load_open = False
+        self.active = settings.copy()
+        self.dropping_tones = False
 
     # steering load port
     def load_set(self):
-        """The set that is neither active nor armed, or None when there is none (sld_ready low)."""
+        """The set that is neither active nor armed, or None when there is none."""
         if self.armed.steer_set != self.active.steer_set:
             return None
         return 1 - self.active.steer_set
 
-    def load(self, row, group, data, last=False):
-        """Takes one steering word into the load set and returns that set; raises NotReady if there is none."""
+    def load_ready(self):
+        """sld_ready: there is a load set and it is not complete."""
+        steer_set = self.load_set()
+        return steer_set is not None and not self.set_complete[steer_set]
+
+    def load(self, row, group, data, first=False, last=False):
+        """Takes one steering word; returns the set written, or None when the word is dropped.
+
+        Raises NotReady where sld_ready is low. A word is kept only inside a load that began with sld_first,
+        and sld_last ends the load and marks the set complete.
+        """
         steer_set = self.load_set()
         if steer_set is None:
             raise NotReady("no load set: armed set %d differs from active set %d"
                            % (self.armed.steer_set, self.active.steer_set))
+        if self.set_complete[steer_set]:
+            raise NotReady("load set %d is complete until it is applied or discarded" % steer_set)
+        if first:
+            self.load_open = True
+        if not self.load_open:
+            return None
         self.store.write(steer_set, row, group, data)
-        self.set_complete[steer_set] = bool(last)
+        if last:
+            self.set_complete[steer_set] = True
+            self.load_open = False
         return steer_set
 
     # tone ports
     def late_symbol(self):
         """Records a strobe that found no symbol waiting, which the caller alone can know."""
         self.late_symbol_seen = True
+
+    def drop_tones(self, tones):
+        """Tones taken after a core reset and before a packet start; they are dropped without any status.
+
+        Returns the number dropped.
+        """
+        if self.core_reset_seen:
+            raise NotReady("tin_ready stays low until an apply is armed after the core reset")
+        if not self.dropping_tones:
+            raise ValueError("tones without a packet start are dropped only after a core reset")
+        tones = [Tone.coerce(item) for item in tones]
+        if any(tone.packet_start for tone in tones):
+            raise ValueError("a packet start ends the dropping; send it with send_packet")
+        return len(tones)
 
     def send_packet(self, symbols):
         """Sends one marked packet, adopting the armed settings at its start; returns the output ToneList.
@@ -594,7 +647,7 @@ class SmapModel:
         """
         if self.core_reset_seen:
             raise NotReady("tin_ready stays low until an apply is armed after the core reset")
-        self.active = self.armed.copy()
+        self.adopt(self.armed)
 
         output = process_packet(symbols, self.active, self.store)
         self.ru_error_seen = self.ru_error_seen or output.ru_error
@@ -605,8 +658,9 @@ class SmapModel:
     def core_reset(self):
         """rst_n alone: armed and active settings to reset values, CORE_RESET set, sticky and set bits cleared.
 
-        The staging registers and the steering contents are kept. An apply in flight during the reset is
-        modelled by calling apply() after this.
+        The staging registers and the steering contents are kept. A load in progress ends, and tones are
+        dropped until a packet start. An apply in flight during the reset is modelled by calling apply() after
+        this.
         """
         self.armed = Settings.reset()
         self.active = Settings.reset()
@@ -615,6 +669,8 @@ class SmapModel:
         self.stbc_overflow_seen = False
         self.ru_error_seen = False
         self.set_complete = [False, False]
+        self.load_open = False
+        self.dropping_tones = True
 
     def cfg_reset(self):
         """cfg_rst_n alone: the staging registers return to reset values, and the core keeps its settings."""

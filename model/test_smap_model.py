@@ -293,14 +293,16 @@ def load_set_rule():
     model = sm.SmapModel()
     word = sm.pack_coeffs([(16384, 0), (0, 0), (0, 0), (0, 0)])
     expect(model.load_set(), 1)
-    expect(model.load(0, 0, word, last=True), 1)
+    expect(model.load_ready(), True)
+    expect(model.load(0, 0, word, first=True, last=True), 1)
     expect(model.reg_read(sm.STATUS), 0x084)
     expect_raises(sm.NotReady, model.send_packet, [[direct_tone([(0, 0)] * 4)]])
 
     model.reg_write(sm.MODE, 0x100)
     model.reg_write(sm.CONTROL, sm.CONTROL_APPLY)
     expect(model.load_set(), None)
-    expect_raises(sm.NotReady, model.load, 1, 0, word)
+    expect(model.load_ready(), False)
+    expect_raises(sm.NotReady, model.load, 1, 0, word, True)
     expect(model.reg_read(sm.STATUS), 0x080)
 
     for row in range(1, 4):
@@ -308,17 +310,167 @@ def load_set_rule():
     model.send_packet([[direct_tone([(0, 0)] * 4)]])
     expect(model.reg_read(sm.STATUS), 0x180)
     expect(model.load_set(), 0)
-    expect(model.load(2, 5, word), 0)
+    expect(model.load(2, 5, word, first=True), 0)
+    expect(model.reg_read(sm.STATUS), 0x180)
     expect(model.load(2, 6, word, last=True), 0)
     expect(model.reg_read(sm.STATUS), 0x1C0)
-    model.load(2, 7, word)
-    expect(model.reg_read(sm.STATUS), 0x180)
 
     model.core_reset()
     expect(model.reg_read(sm.STATUS), 0x004)
     expect(model.load_set(), 1)
     expect(model.store.word(1, 0, 0), word)
+    expect(model.store.word(0, 2, 6), word)
     expect(model.reg_read(sm.MODE), 0x100)
+
+
+@test
+def complete_set_is_protected():
+    model = sm.SmapModel()
+    old = sm.pack_coeffs([(100, 0), (0, 0), (0, 0), (0, 0)])
+    new = sm.pack_coeffs([(-100, 0), (0, 0), (0, 0), (0, 0)])
+    for row in range(4):
+        model.load(row, 3, old, first=row == 0, last=row == 3)
+    expect(model.reg_read(sm.STATUS) & sm.STATUS_SET1_COMPLETE, sm.STATUS_SET1_COMPLETE)
+    expect(model.load_ready(), False)
+    expect_raises(sm.NotReady, model.load, 0, 3, new, True, True)
+    expect(model.store.word(1, 0, 3), old)
+
+    # an apply of the active set leaves the complete set locked
+    model.reg_write(sm.CONTROL, sm.CONTROL_APPLY)
+    expect(model.load_ready(), False)
+
+    # the set is applied, keeps its bit while active, and the old active set becomes the free load set
+    model.reg_write(sm.MODE, 0x100)
+    model.reg_write(sm.CONTROL, sm.CONTROL_APPLY)
+    model.send_packet([[direct_tone([(0, 0)] * 4, tone=3 * 16)]])
+    expect(model.reg_read(sm.STATUS), 0x180)
+    expect(model.load_set(), 0)
+    expect(model.load_ready(), True)
+    for row in range(4):
+        model.load(row, 3, new, first=row == 0, last=row == 3)
+    expect(model.reg_read(sm.STATUS), 0x1C0)
+
+    # a switch back to set 0 frees set 1, which was complete while active
+    model.reg_write(sm.MODE, 0x000)
+    model.reg_write(sm.CONTROL, sm.CONTROL_APPLY)
+    expect(model.load_ready(), False)
+    model.send_packet([[direct_tone([(0, 0)] * 4, tone=3 * 16)]])
+    expect(model.reg_read(sm.STATUS), 0x040)
+    expect(model.load_set(), 1)
+    expect(model.load_ready(), True)
+
+
+@test
+def discard_load():
+    model = sm.SmapModel()
+    old = sm.pack_coeffs([(100, 0), (0, 0), (0, 0), (0, 0)])
+    stray = sm.pack_coeffs([(7, 7), (0, 0), (0, 0), (0, 0)])
+    model.load(0, 9, old, first=True, last=True)
+    expect(model.load_ready(), False)
+
+    # CLEAR_STICKY alone does not free the set
+    model.reg_write(sm.CONTROL, sm.CONTROL_APPLY | sm.CONTROL_CLEAR_STICKY)
+    expect(model.load_ready(), False)
+    model.reg_write(sm.CONTROL, sm.CONTROL_DISCARD_LOAD)
+    expect(model.load_ready(), False)
+
+    model.reg_write(sm.CONTROL, sm.CONTROL_APPLY | sm.CONTROL_DISCARD_LOAD)
+    expect(model.reg_read(sm.STATUS), 0x000)
+    expect(model.load_ready(), True)
+
+    # the discarded set keeps its contents, and words without sld_first are dropped
+    expect(model.load(0, 9, stray), None)
+    expect(model.load(1, 9, stray, last=True), None)
+    expect(model.reg_read(sm.STATUS), 0x000)
+    expect(model.store.word(1, 0, 9), old)
+    expect(model.store.written(1, 1, 9), False)
+
+    # a discard in the middle of a load ends that load
+    model.load(2, 9, old, first=True)
+    model.reg_write(sm.CONTROL, sm.CONTROL_APPLY | sm.CONTROL_DISCARD_LOAD)
+    expect(model.load(3, 9, stray, last=True), None)
+    expect(model.reg_read(sm.STATUS), 0x000)
+    expect(model.store.word(1, 2, 9), old)
+
+
+@test
+def loads_begin_with_a_first_word():
+    model = sm.SmapModel()
+    word = sm.pack_coeffs([(1, 2), (3, 4), (5, 6), (7, 8)])
+    other = sm.pack_coeffs([(-1, -2), (0, 0), (0, 0), (0, 0)])
+
+    # after reset no load is open
+    expect(model.load(0, 1, word), None)
+    expect(model.load(0, 2, word, last=True), None)
+    expect(model.reg_read(sm.STATUS), 0x004)
+    expect(model.store.written(1, 0, 1), False)
+
+    # a one-word load is complete
+    expect(model.load(0, 1, word, first=True, last=True), 1)
+    expect(model.reg_read(sm.STATUS), 0x084)
+
+    # a first word in the middle of a load restarts it, and the earlier words stay written
+    model.reg_write(sm.CONTROL, sm.CONTROL_APPLY | sm.CONTROL_DISCARD_LOAD)
+    model.load(0, 3, word, first=True)
+    model.load(1, 3, word)
+    model.load(0, 4, other, first=True)
+    expect(model.reg_read(sm.STATUS), 0x000)
+    model.load(1, 4, other, last=True)
+    expect(model.reg_read(sm.STATUS), 0x080)
+    expect(model.store.word(1, 1, 3), word)
+    expect(model.store.word(1, 0, 4), other)
+
+    # a load cut by a set change is dropped in the new load set until its next first word
+    model.reg_write(sm.CONTROL, sm.CONTROL_APPLY | sm.CONTROL_DISCARD_LOAD)
+    model.load(2, 5, word, first=True)
+    model.reg_write(sm.MODE, 0x100)
+    model.reg_write(sm.CONTROL, sm.CONTROL_APPLY)
+    expect_raises(sm.NotReady, model.load, 3, 5, word)
+    for row in range(4):
+        model.store.write(1, row, 0, [(0, 0)] * 4)
+    model.send_packet([[direct_tone([(0, 0)] * 4)]])
+    expect(model.load_set(), 0)
+    expect(model.load(3, 5, other, last=True), None)
+    expect(model.reg_read(sm.STATUS), 0x100)
+    expect(model.store.written(0, 3, 5), False)
+
+    # an apply that arms the active set again lets a paused load go on
+    model.load(0, 6, word, first=True)
+    model.reg_write(sm.MODE, 0x000)
+    model.reg_write(sm.CONTROL, sm.CONTROL_APPLY)
+    expect(model.load_ready(), False)
+    model.reg_write(sm.MODE, 0x100)
+    model.reg_write(sm.CONTROL, sm.CONTROL_APPLY)
+    expect(model.load(1, 6, word, last=True), 0)
+    expect(model.reg_read(sm.STATUS), 0x140)
+
+    # a core reset ends a load in progress
+    model.core_reset()
+    model.load(0, 7, word, first=True)
+    model.core_reset()
+    expect(model.load(1, 7, word, last=True), None)
+    expect(model.reg_read(sm.STATUS), 0x004)
+
+
+@test
+def core_reset_drops_tones_until_a_packet_start():
+    model = sm.SmapModel()
+    load_matrix(model.store, 0, 0, diagonal((16384, 0)))
+    tail = [sm.Tone([(5, 5)] * 4, ru=100, tone=k, symbol_start=k == 2, symbol_end=k == 3) for k in range(4)]
+    expect_raises(sm.NotReady, model.drop_tones, tail)
+    model.apply()
+    expect(model.drop_tones(tail), 4)
+    expect(model.reg_read(sm.STATUS), 0x000)
+    expect_raises(ValueError, model.drop_tones, [direct_tone([(0, 0)] * 4)])
+
+    output = model.send_packet([[direct_tone([(9, -9), (0, 0), (0, 0), (0, 0)])]])
+    expect(output[0].data, [(9, -9), (0, 0), (0, 0), (0, 0)])
+    expect_raises(ValueError, model.drop_tones, tail)
+
+    model.core_reset()
+    model.apply()
+    expect(model.drop_tones(tail[2:]), 2)
+    expect(model.reg_read(sm.STATUS), 0x000)
 
 
 @test
@@ -332,7 +484,7 @@ def set_swap_between_packets():
     expect(output_a[0].data, [(100, -50), (0, 0), (0, 0), (0, 0)])
 
     for row in range(4):
-        model.load(row, 0, diagonal((-16384, 0))[row], last=row == 3)
+        model.load(row, 0, diagonal((-16384, 0))[row], first=row == 0, last=row == 3)
     model.reg_write(sm.MODE, 0x100)
     model.reg_write(sm.SHIFT, 0x00000040)
     model.reg_write(sm.CONTROL, sm.CONTROL_APPLY)

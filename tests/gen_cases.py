@@ -18,7 +18,7 @@ OP = {
     "LOAD": 0x0A, "WAIT_LOAD": 0x0B, "CORE_ASSERT": 0x0C, "CORE_RELEASE": 0x0D, "CFG_ASSERT": 0x0E,
     "CFG_RELEASE": 0x0F, "REG_WRITE_RESET": 0x10, "STROBE": 0x11, "WAIT_OUT_TONES": 0x12,
     "EXPECT_SLD_IDLE": 0x13, "EXPECT_TIN_IDLE": 0x14, "EXPECT_OUT_BUSY": 0x15, "EXPECT_IN_BUSY": 0x16,
-    "WAIT_SLD_TAKEN": 0x17, "EXPECT_LOAD_BUSY": 0x18, "END": 0x1F,
+    "WAIT_SLD_TAKEN": 0x17, "EXPECT_LOAD_BUSY": 0x18, "RELEASE_STROBE": 0x19, "END": 0x1F,
 }
 MAGIC = 0x534D4150
 NO_ALT = 0xFFFFFFFF
@@ -26,6 +26,10 @@ NO_ALT = 0xFFFFFFFF
 FLAG_STBC = 1 << 0
 FLAG_GAPS = 1 << 1
 FLAG_PERIODIC = 1 << 2
+FLAG_HOLD = 1 << 3
+
+# CORE_ASSERT option: both ports idle, so the readies must hold until the ready reset
+PORTS_IDLE = 1
 
 # Strobe margins in core cycles: STBC leaves time for the buffer write and the read register.
 DIRECT_DELAY, DIRECT_MARGIN = 1, 0
@@ -71,8 +75,9 @@ class Case:
     def cmd(self, name, a=0, b=0, c=0):
         self.commands.append((OP[name], a, b, c))
 
+    # Both resets are held from time zero, and the configuration reset is sampled low at six edges.
     def start(self, core=True):
-        self.cmd("WAIT_CLK", 6)
+        self.cmd("WAIT_CLK", 25)
         self.cmd("CFG_RELEASE", 300)
         self.cmd("WAIT_CLK", 12)
         if core:
@@ -111,11 +116,14 @@ class Case:
             if ru_words[n] != staged_ru[n]:
                 self.write(sm.RU_MAP_BASE + n, ru_words[n])
 
-    def apply(self, clear=False, wait=True):
-        self.cmd("REG_WRITE", sm.CONTROL, sm.CONTROL_APPLY | (sm.CONTROL_CLEAR_STICKY if clear else 0))
+    def apply(self, clear=False, wait=True, discard=False):
+        control = sm.CONTROL_APPLY
+        control |= sm.CONTROL_CLEAR_STICKY if clear else 0
+        control |= sm.CONTROL_DISCARD_LOAD if discard else 0
+        self.cmd("REG_WRITE", sm.CONTROL, control)
         if wait:
             self.poll(sm.STATUS, 0, 0x3)
-            self.model.apply(clear_sticky=clear)
+            self.model.apply(clear_sticky=clear, discard_load=discard)
 
     # steering
     def coeffs(self, kind="plain"):
@@ -144,15 +152,24 @@ class Case:
                 result.append((row, group, self.coeffs(kind)))
         return result
 
-    def load(self, words, gaps=False, last=True, model=True):
-        first = len(self.sld)
+    def load(self, words, gaps=False, first=True, last=True, model=True):
+        """Queues one load job; first and last mark its first and last words."""
+        start = len(self.sld)
         for position, (row, group, coeffs) in enumerate(words):
+            is_first = first and position == 0
             is_last = last and position == len(words) - 1
             data = sm.pack_coeffs(coeffs)
             if model:
-                self.model.load(row, group, data, is_last)
-            self.sld.append(data | group << 128 | row << 135 | int(is_last) << 137)
-        self.cmd("LOAD", int(gaps), first, len(words))
+                self.model.load(row, group, data, first=is_first, last=is_last)
+            self.sld.append(data | group << 128 | row << 135 | int(is_last) << 137 | int(is_first) << 138)
+        self.cmd("LOAD", int(gaps), start, len(words))
+        return start
+
+    def model_load(self, words, first=True, last=True):
+        """Gives a job queued with model=False to the model, word by word, once the bench has taken it."""
+        for position, (row, group, coeffs) in enumerate(words):
+            self.model.load(row, group, sm.pack_coeffs(coeffs),
+                            first=first and position == 0, last=last and position == len(words) - 1)
 
     # packets
     def sample(self, extreme=0.05):
@@ -356,12 +373,13 @@ def case_workload():
     return c
 
 
-def case_stbc1():
-    c = Case("stbc1", 303)
+def case_stbc():
+    c = Case("stbc", 303)
     rng = c.rng
     c.start()
     tones = spread_tones(rng, 64, -500, 500)
-    c.load(c.words(groups_of(tones)))
+    pair_tones = spread_tones(rng, 80, -500, 500)
+    c.load(c.words(groups_of(tones) | groups_of(pair_tones)))
     c.cmd("WAIT_LOAD")
     rus_list = [61, 62]
     chosen = settings(rng, 1, stbc=True, rus=rus_list)
@@ -373,31 +391,21 @@ def case_stbc1():
     period = -(-64 * pace // 1000)
     symbols = c.make_symbols([tones] * 6, ru_blocks(tones, rus_list))
     stbc_extremes(symbols, [0, 21, 42, 63], 2)
-    c.packet(symbols, flags=FLAG_PERIODIC, pace=pace, period=period, offset=period + 128)
-    c.finish()
-    return c
+    p0 = c.packet(symbols, flags=FLAG_PERIODIC, pace=pace, period=period, offset=period + 128)
 
-
-def case_stbc2():
-    c = Case("stbc2", 404)
-    rng = c.rng
-    c.start()
-    tones = spread_tones(rng, 80, -500, 500)
-    c.load(c.words(groups_of(tones)))
-    c.cmd("WAIT_LOAD")
-    rus_list = [61, 62, 63]
-    first = settings(rng, 1, stbc=True, two_streams=True, rus=rus_list)
-    c.stage(first)
-    c.apply()
-    rus = ru_blocks(tones, rus_list)
-    symbols = stbc_extremes(c.make_symbols([tones] * 4, rus), [1, 40, 79], 2)
-    p0 = c.packet(symbols, flags=FLAG_GAPS)
-
+    # two spatial streams, with an apply while the previous packet is read out
     c.cmd("WAIT_PKT_IN", p0)
-    second = settings(rng, 1, stbc=True, two_streams=True, rus=rus_list)
-    c.stage(second)
+    rus_list = [61, 62, 63]
+    c.stage(settings(rng, 1, stbc=True, two_streams=True, rus=rus_list))
     c.apply()
-    symbols = stbc_extremes(c.make_symbols([tones] * 2, rus), [5, 6, 7], 2)
+    rus = ru_blocks(pair_tones, rus_list)
+    symbols = stbc_extremes(c.make_symbols([pair_tones] * 4, rus), [1, 40, 79], 2)
+    p1 = c.packet(symbols, flags=FLAG_GAPS)
+
+    c.cmd("WAIT_PKT_IN", p1)
+    c.stage(settings(rng, 1, stbc=True, two_streams=True, rus=rus_list))
+    c.apply()
+    symbols = stbc_extremes(c.make_symbols([pair_tones] * 2, rus), [5, 6, 7], 2)
     c.packet(symbols)
     c.finish()
     return c
@@ -598,7 +606,7 @@ def case_cfg_reset():
         ambiguous = c.define(c.reserve(), c.make_symbols([tones] * 2, rus), settings=new, alternative=old)
         c.cmd("PACKET", ambiguous)
         c.model.armed = new.copy()
-        c.model.active = new.copy()
+        c.model.adopt(new)
         c.cmd("WAIT_IN_SYM", c.first_symbol(ambiguous))
 
         # an apply in the first cycle after a reset
@@ -608,39 +616,62 @@ def case_cfg_reset():
         old = sm.Settings.reset()
         running = c.packet(c.make_symbols([tones] * 2, rus), flags=FLAG_GAPS)
         c.cmd("WAIT_IN_SYM", c.first_symbol(running))
-    c.finish()
+
+    # Set 0 keeps its complete bit only where an ambiguous packet ran on the old settings.
+    c.finish(mask=STATUS_SETTLED & ~sm.STATUS_SET0_COMPLETE)
     return c
 
 
-def case_stbc_apply():
-    c = Case("stbc_apply", 909)
+def case_apply_race():
+    c = Case("apply_race", 909)
     rng = c.rng
     c.start()
-    tones = spread_tones(rng, 48, -500, 500)
+    tones = spread_tones(rng, 24, -500, 500)
     groups = groups_of(tones)
-    c.load(c.words(groups))
-    c.cmd("WAIT_LOAD")
     rus_list = [53, 54]
     rus = ru_blocks(tones, rus_list)
-    c.stage(settings(rng, 1, stbc=True, rus=rus_list))
+    c.load(c.words(groups))
+    c.cmd("WAIT_LOAD")
+    c.stage(settings(rng, 1, rus=rus_list))
     c.apply()
-    p0 = c.packet(c.make_symbols([tones] * 6, rus))
+    p0 = c.packet(c.make_symbols([tones], rus))
     c.cmd("WAIT_IN_SYM", c.first_symbol(p0))
     c.load(c.words(groups))
     c.cmd("WAIT_LOAD")
+    c.cmd("WAIT_PKT_OUT", p0)
 
-    # apply while the first symbol of a pair comes in
-    c.cmd("WAIT_IN_SYM", c.first_symbol(p0) + 2)
-    c.stage(settings(rng, 0, stbc=True, two_streams=True, rus=rus_list))
+    # a second apply while the first tone of a packet waits for its strobe is held until that tone leaves
+    c.stage(settings(rng, 1, rus=rus_list))
     c.apply()
-    c.cmd("EXPECT_OUT_BUSY", p0)
-    p1 = c.packet(c.make_symbols([tones] * 4, rus))
+    p1 = c.packet(c.make_symbols([tones] * 2, rus), flags=FLAG_HOLD)
+    p2 = c.reserve()
+    c.cmd("PACKET", p2)
+    c.cmd("WAIT_IN_SYM", c.first_symbol(p1))
+    c.stage(settings(rng, 0, stbc=True, two_streams=True, rus=rus_list))
+    c.apply(wait=False)
+    c.cmd("WAIT_CLK", 150)
+    c.read(sm.STATUS, sm.STATUS_APPLY_BUSY, sm.STATUS_APPLY_BUSY | sm.STATUS_APPLY_QUEUED)
+    c.cmd("EXPECT_TIN_IDLE", 20)
+    c.cmd("RELEASE_STROBE", p1)
+    c.poll(sm.STATUS, 0, 0x3)
+    c.model.apply()
+    c.define(p2, c.make_symbols([tones] * 2, rus))
+    c.cmd("WAIT_IN_SYM", c.first_symbol(p2))
 
-    # apply while the first symbol of a pair goes out
-    c.cmd("WAIT_OUT_TONES", p1, 2 * len(tones) + 4)
+    # applies while the first symbol of a pair comes in and while it goes out
     c.stage(settings(rng, 0, stbc=True, rus=rus_list))
     c.apply()
-    c.cmd("EXPECT_OUT_BUSY", p1)
+    p3 = c.packet(c.make_symbols([tones] * 6, rus))
+    c.cmd("WAIT_IN_SYM", c.first_symbol(p3) + 2)
+    c.stage(settings(rng, 1, stbc=True, two_streams=True, rus=rus_list))
+    c.apply()
+    c.cmd("EXPECT_OUT_BUSY", p3)
+    p4 = c.packet(c.make_symbols([tones] * 4, rus))
+
+    c.cmd("WAIT_OUT_TONES", p4, 2 * len(tones) + 4)
+    c.stage(settings(rng, 1, stbc=True, rus=rus_list))
+    c.apply()
+    c.cmd("EXPECT_OUT_BUSY", p4)
     c.packet(c.make_symbols([tones] * 4, rus))
     c.finish()
     return c
@@ -650,13 +681,13 @@ def case_core_reset():
     c = Case("core_reset", 1010)
     rng = c.rng
     c.start()
-    tones = spread_tones(rng, 64, -1012, 1012)
+    tones = spread_tones(rng, 48, -1012, 1012)
     groups = groups_of(tones)
+    rus_list = [30, 31]
+    rus = ru_blocks(tones, rus_list)
     set_one = c.words(groups)
     c.load(set_one)
     c.cmd("WAIT_LOAD")
-    rus_list = [30, 31]
-    rus = ru_blocks(tones, rus_list)
     c.stage(settings(rng, 1, rus=rus_list))
     c.apply()
     p0 = c.packet(c.make_symbols([tones] * 2, rus))
@@ -666,59 +697,92 @@ def case_core_reset():
     c.cmd("WAIT_LOAD")
     c.status()
 
-    # reset in a direct packet while set 0 is reloaded with the same words
-    p1 = c.packet(c.make_symbols([tones] * 3, rus))
-    c.load(set_zero, gaps=True)
+    # reset in a direct packet while a load waits for the complete set 0
+    # The rest of the packet is taken after the reset and dropped, so its tone with RU index 100 sets no status.
+    symbols = c.make_symbols([tones] * 3, rus)
+    symbols[2][5].ru = 100
+    p1 = c.packet(symbols)
+    waiting = c.words(groups)
+    c.load(waiting, gaps=True, model=False)
+    c.cmd("EXPECT_SLD_IDLE", 20)
     c.cmd("WAIT_OUT_TONES", p1, 30)
-    c.cmd("CORE_ASSERT", 100)
+    c.cmd("CORE_ASSERT", 350)
     c.model.core_reset()
     c.status()
     c.write(sm.SHIFT, 0x01020304)
     c.read(sm.SHIFT)
     p2 = c.reserve()
     c.cmd("PACKET", p2)
-    row, group, _ = set_one[5]
-    c.load([(row, group, c.coeffs("strong"))], last=False)
     c.cmd("CORE_RELEASE", 300)
     c.cmd("EXPECT_TIN_IDLE", 40)
     c.cmd("WAIT_LOAD")
+    c.model_load(waiting)
     c.status()
     c.stage(settings(rng, 1, rus=rus_list))
     c.apply()
     c.define(p2, c.make_symbols([tones] * 2, rus))
+    c.cmd("WAIT_PKT_OUT", p2)
     c.status()
 
-    # reset in an STBC packet
-    c.cmd("WAIT_PKT_OUT", p2)
+    # reset just before an edge in an STBC packet, with an apply made during the reset
     c.stage(settings(rng, 1, stbc=True, two_streams=True, rus=rus_list))
     c.apply()
     p3 = c.packet(c.make_symbols([tones] * 4, rus))
     c.cmd("WAIT_OUT_TONES", p3, len(tones) + 10)
-    c.cmd("CORE_ASSERT", 500)
+    c.cmd("CORE_ASSERT", 995)
     c.model.core_reset()
     c.status()
+    c.stage(settings(rng, 1, rus=rus_list))
+    c.apply(wait=False)
     p4 = c.reserve()
     c.cmd("PACKET", p4)
     c.cmd("CORE_RELEASE", 500)
-    c.cmd("EXPECT_TIN_IDLE", 20)
-    c.stage(settings(rng, 1, rus=rus_list))
-    c.apply()
+    c.poll(sm.STATUS, 0, 0x3)
+    c.model.apply()
     c.define(p4, c.make_symbols([tones] * 2, rus))
 
-    # reset while a symbol's first tone waits for its strobe, racing a load
+    # reset just after an edge while a symbol's first tone waits for its strobe, racing a load into set 0
+    # The load rewrites the words that set 0 holds, and its rest reaches set 1 without a first word.
     p5 = c.packet(c.make_symbols([tones] * 3, rus))
-    c.load(set_zero)
+    c.cmd("WAIT_IN_SYM", c.first_symbol(p5))
+    c.load(set_zero + set_zero, gaps=True, model=False)
     c.cmd("WAIT_IN_SYM", c.first_symbol(p5) + 1)
-    c.cmd("CORE_ASSERT", 900)
+    c.cmd("EXPECT_LOAD_BUSY")
+    c.cmd("CORE_ASSERT", 5)
     c.model.core_reset()
     c.status()
     c.cmd("CORE_RELEASE", 900)
+    c.cmd("WAIT_LOAD")
+    c.status()
 
     # reset values applied, then a packet on them
     c.stage(sm.Settings.reset())
     c.apply()
     c.status()
-    c.packet(c.make_symbols([tones] * 2, lambda k: rng.randrange(74)))
+    p6 = c.packet(c.make_symbols([tones] * 2, lambda k: rng.randrange(74)))
+    c.cmd("WAIT_PKT_OUT", p6)
+
+    # reset with both ports idle, then a tone and a steering word taken in the first cycle that each ready is high
+    c.cmd("WAIT_CLK", 30)
+    c.cmd("CORE_ASSERT", 650, PORTS_IDLE)
+    c.model.core_reset()
+    p7 = c.reserve()
+    c.cmd("PACKET", p7)
+    row, group, _ = set_one[5]
+    single = [(row, group, c.coeffs("strong"))]
+    c.load(single, model=False)
+    c.stage(settings(rng, 0, rus=rus_list))
+    c.apply(wait=False)
+    c.cmd("CORE_RELEASE", 250)
+    c.poll(sm.STATUS, 0, 0x3)
+    c.model.apply()
+    c.model_load(single)
+    c.define(p7, c.make_symbols([tones] * 2, rus))
+    c.cmd("WAIT_LOAD")
+    c.status()
+    c.stage(settings(rng, 1, rus=rus_list))
+    c.apply()
+    c.packet(c.make_symbols([tones] * 2, rus))
     c.finish()
     return c
 
@@ -772,66 +836,128 @@ def case_errors():
     return c
 
 
-def case_steer_load():
-    c = Case("steer_load", 1212)
+def case_steer_lock():
+    c = Case("steer_lock", 1212)
     rng = c.rng
     c.start()
     c.status()
-    tones = spread_tones(rng, 64, 0, 255)
-    groups = groups_of(tones)
+    tones = spread_tones(rng, 32, 0, 255)
+    groups = sorted(groups_of(tones))
+    half = len(groups) // 2
     rus_list = [44, 45]
     rus = ru_blocks(tones, rus_list)
 
-    # set 1 complete, then cleared by the first word of a new load, then complete again
+    # a complete set takes no more words until it is discarded, and words without a first word are then dropped
     c.load(c.words(groups), gaps=True)
     c.cmd("WAIT_LOAD")
     c.status()
-    c.load(c.words(sorted(groups)[:2]), last=False)
+    stray = c.words(groups[:2])
+    c.load(stray, first=False, last=False, model=False)
+    c.cmd("EXPECT_SLD_IDLE", 200)
+    c.apply(discard=True)
     c.cmd("WAIT_LOAD")
+    c.model_load(stray, first=False, last=False)
     c.status()
-    c.load(c.words(sorted(groups)[:1])[:1])
+
+    # a one-word load completes the set again
+    c.load([(0, groups[0], c.coeffs("strong"))])
     c.cmd("WAIT_LOAD")
     c.status()
 
-    # no load set while the armed set differs from the active one
+    # words for set 0 wait until set 1 is applied, and a first word in the middle of the load restarts it
+    partial = c.words(groups[:half])
+    c.load(partial, gaps=True, last=False, model=False)
+    c.cmd("EXPECT_SLD_IDLE", 100)
     c.stage(settings(rng, 1, rus=rus_list))
     c.apply()
-    waiting = c.words(groups)
-    c.load(waiting, model=False)
-    c.cmd("EXPECT_SLD_IDLE", 300)
-    p0 = c.packet(c.make_symbols([tones] * 3, rus))
-    for row, group, coeffs in waiting:
-        c.model.load(row, group, sm.pack_coeffs(coeffs), (row, group) == waiting[-1][:2])
+    c.cmd("EXPECT_SLD_IDLE", 50)
+    c.packet(c.make_symbols([tones] * 2, rus))
+    c.cmd("WAIT_LOAD")
+    c.model_load(partial, last=False)
+    c.status()
+    c.load(c.words(groups[half:]))
     c.cmd("WAIT_LOAD")
     c.status()
 
-    # set 0 loaded while set 1 is read, then used
+    # set 1 loses its complete bit when it stops being active, and a load split into two jobs goes on
+    following = c.words(groups)
+    c.load(following, last=False, model=False)
+    c.cmd("EXPECT_SLD_IDLE", 100)
     c.stage(settings(rng, 0, rus=rus_list))
     c.apply()
-    c.cmd("WAIT_PKT_IN", p0)
-    p1 = c.packet(c.make_symbols([tones] * 3, rus))
-    c.cmd("WAIT_IN_SYM", c.first_symbol(p1))
+    c.cmd("EXPECT_SLD_IDLE", 50)
+    c.packet(c.make_symbols([tones] * 2, rus))
+    c.cmd("WAIT_LOAD")
+    c.model_load(following, last=False)
+    c.status()
+    c.load(c.words(groups[:3]), first=False)
+    c.cmd("WAIT_LOAD")
+    c.status()
 
-    # an apply arms set 1 in the middle of a load into it; the words go to unused groups
-    taken = len(c.sld)
-    spare = c.words(range(64, 128), strong_share=0, tie_share=0)
-    c.load(spare, gaps=True, last=False, model=False)
-    c.cmd("WAIT_SLD_TAKEN", taken + 2)
+    # an apply arms the load set in the middle of a load
+    # The words before the switch go to groups that no packet uses, and the rest, for the used groups, reaches
+    # set 0 without a first word and is dropped.
+    c.apply(discard=True)
+    c.status()
     c.stage(settings(rng, 1, rus=rus_list))
+    cut = c.words(range(64, 128), strong_share=0, tie_share=0) + c.words(groups)
+    start = c.load(cut, gaps=True, model=False)
+    c.cmd("WAIT_SLD_TAKEN", start + 2)
     c.apply()
     c.cmd("EXPECT_LOAD_BUSY")
     c.cmd("EXPECT_SLD_IDLE", 60)
     c.packet(c.make_symbols([tones] * 2, rus))
     c.cmd("WAIT_LOAD")
-    c.finish(mask=STATUS_SETTLED & ~(sm.STATUS_SET0_COMPLETE | sm.STATUS_SET1_COMPLETE))
+    c.status()
+    c.stage(settings(rng, 0, rus=rus_list))
+    c.apply()
+    c.packet(c.make_symbols([tones] * 2, rus))
+    c.finish()
+    return c
+
+
+def case_steer_reset():
+    c = Case("steer_reset", 1313)
+    rng = c.rng
+    c.start()
+    tones = spread_tones(rng, 32, -500, 500)
+    groups = sorted(groups_of(tones))
+    rus_list = [46, 47]
+    rus = ru_blocks(tones, rus_list)
+    c.load(c.words(groups))
+    c.cmd("WAIT_LOAD")
+    c.stage(settings(rng, 1, rus=rus_list))
+    c.apply()
+    p0 = c.packet(c.make_symbols([tones], rus))
+    c.cmd("WAIT_PKT_OUT", p0)
+
+    # reset in a load into set 0; the rest of that load reaches set 1 after the reset without a first word
+    cut = c.words(groups)
+    start = c.load(cut, gaps=True, model=False)
+    c.cmd("WAIT_SLD_TAKEN", start + len(cut) // 4)
+    c.cmd("EXPECT_LOAD_BUSY")
+    c.cmd("CORE_ASSERT", 420)
+    c.model.core_reset()
+    c.status()
+    c.cmd("CORE_RELEASE", 700)
+    c.cmd("WAIT_LOAD")
+    c.status()
+
+    # a new set from its first word rewrites the lowest groups, and set 1 keeps its older words elsewhere
+    c.load(c.words(groups[:len(groups) // 4]))
+    c.cmd("WAIT_LOAD")
+    c.status()
+    c.stage(settings(rng, 1, rus=rus_list))
+    c.apply()
+    c.packet(c.make_symbols([tones] * 2, rus))
+    c.finish()
     return c
 
 
 def main():
     os.makedirs(CASES, exist_ok=True)
-    builders = [case_direct, case_workload, case_stbc1, case_stbc2, case_mu, case_mode_switch,
-                case_regs_core_reset, case_cfg_reset, case_stbc_apply, case_core_reset, case_errors,
-                case_steer_load]
+    builders = [case_direct, case_workload, case_stbc, case_mu, case_mode_switch, case_regs_core_reset,
+                case_cfg_reset, case_core_reset, case_errors, case_apply_race, case_steer_lock, case_steer_reset]
     for builder in builders:
         case = builder()
         case.write_files()
