@@ -92,7 +92,7 @@ include flow/closure.mk
 
 # SIGN-OFF
 # The whole sign-off: every stage to GDS and the hand-off views, the signoff command, then the project's own checks.
-signoff: final handoff
+signoff: final eco handoff
 	signoff run signoff/smap.toml; echo "signoff exit $$?" > $(BUILD_DIR)/signoff.status
 	checks/run_all.sh $(BUILD_DIR)
 	@cat $(BUILD_DIR)/signoff.status
@@ -111,6 +111,7 @@ ci:
 	step vectors sh -c 'python3 tests/gen_cases.py && git diff --exit-code tests/cases'; \
 	step signoff_function signoff run signoff/smap.toml --only lock,design,bench,mutants,coverage,goals --out $(CI_DIR)/function; \
 	step xprop checks/xprop.sh $(CI_DIR)/xprop; \
+	step reset_sync checks/reset_sync.sh; \
 	step flow $(MAKE) --no-print-directory ci-flow THREADS=$(THREADS); \
 	step signoff_early signoff run signoff/smap.toml --early $(BUILD_DIR)/global_place.odb --out $(CI_DIR)/early; \
 	echo "$$passed passed, $$failed failed"; \

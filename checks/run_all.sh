@@ -3,6 +3,7 @@ set -u
 cd "$(dirname "$0")/.."
 
 build=${1:-build/smap}
+release=${2:-7_eco}
 logs=build/checks/run_all/$(basename "$build")
 mkdir -p "$logs"
 threads=4
@@ -68,21 +69,25 @@ fi
 checks/xprop.sh build/checks/xprop > "$logs/xprop.log" 2>&1
 judge xprop $? "$logs/xprop.log"
 
+# RESET SYNCHRONIZER
+checks/reset_sync.sh > "$logs/reset_sync.log" 2>&1
+judge reset_sync $? "$logs/reset_sync.log"
+
 # SCAN FLUSH
-if [ ! -f "$build/6_final.v" ]; then
-    cannot_run scan_flush "no final netlist $build/6_final.v"
+if [ ! -f "$build/$release.v" ]; then
+    cannot_run scan_flush "no final netlist $build/$release.v"
 else
-    checks/scan_flush.sh "$build/6_final.v" "$build/reports/scan_chains.txt" build/checks/scan_flush \
+    checks/scan_flush.sh "$build/$release.v" "$build/reports/scan_chains.txt" build/checks/scan_flush \
         > "$logs/scan_flush.log" 2>&1
     judge scan_flush $? "$logs/scan_flush.log"
 fi
 
 # STAGE SLACK
-if [ ! -f "$build/6_final.odb" ] || [ ! -f "$build/6_final.spef" ]; then
-    cannot_run stage_slack "no routed database and SPEF ($build/6_final.odb, $build/6_final.spef)"
+if [ ! -f "$build/$release.odb" ] || [ ! -f "$build/$release.spef" ]; then
+    cannot_run stage_slack "no routed database and SPEF ($build/$release.odb, $build/$release.spef)"
 else
-    make -s run SCRIPT=checks/stage_slack.tcl THREADS=$threads STAGE_DB="$build/6_final.odb" \
-        STAGE_SPEF="$build/6_final.spef" > "$logs/stage_slack.log" 2>&1
+    make -s run SCRIPT=checks/stage_slack.tcl THREADS=$threads STAGE_DB="$build/$release.odb" \
+        STAGE_SPEF="$build/$release.spef" > "$logs/stage_slack.log" 2>&1
     judge stage_slack $? "$logs/stage_slack.log"
 fi
 
@@ -91,8 +96,8 @@ if [ -z "$database" ]; then
     cannot_run vt_mix "no placed database in $build"
 else
     vt_database=$database
-    if [ -f "$build/6_final.odb" ]; then
-        vt_database=$build/6_final.odb
+    if [ -f "$build/$release.odb" ]; then
+        vt_database=$build/$release.odb
     fi
     VT_DB=$vt_database openroad -no_init -no_splash -exit -threads $threads checks/vt_mix.tcl > "$logs/vt_mix.log" 2>&1
     judge vt_mix $? "$logs/vt_mix.log"

@@ -48,7 +48,7 @@ set_input_delay {*}$core -max 650 [get_ports tout_strobe]
 set_input_delay {*}$core -min 0 [get_ports tout_strobe]
 
 # Steering load
-set steer_in [get_ports {sld_valid sld_row[*] sld_group[*] sld_data[*] sld_last}]
+set steer_in [get_ports {sld_valid sld_row[*] sld_group[*] sld_data[*] sld_first sld_last}]
 set_input_delay {*}$core -max 550 $steer_in
 set_input_delay {*}$core -min 0 $steer_in
 set_output_delay {*}$core -max 550 [get_ports sld_ready]

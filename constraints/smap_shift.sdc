@@ -36,7 +36,7 @@ set config [at_mean_arrival cfg_clk]
 
 # Core ports
 set core_in [get_ports {tin_valid tin_data[*] tin_ru[*] tin_tone[*] tin_symbol_start tin_symbol_end tin_packet_start
-  tout_strobe sld_valid sld_row[*] sld_group[*] sld_data[*] sld_last rst_n scan_en scan_mode}]
+  tout_strobe sld_valid sld_row[*] sld_group[*] sld_data[*] sld_first sld_last rst_n scan_en scan_mode}]
 set core_out [get_ports {tin_ready tout_valid tout_data[*] tout_ru[*] tout_tone[*] tout_symbol_start tout_symbol_end
   tout_packet_start sld_ready}]
 set_input_delay {*}$core -max 4000 $core_in

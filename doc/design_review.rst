@@ -70,7 +70,7 @@ architecture, get rows here in the same form.
        which breaks Alamouti combining.
      - serious
      - Settings take effect only at a packet start, and an STBC packet has an even number of symbols.
-     - ``test=stbc``
+     - ``test=apply_race``
    * - R9
      - ``rst_n`` falling in mid-cycle. The synchronous-reset ``tin_ready`` flop stayed high into the edge at which
        the input register was reset, so the upstream counted a tone that was lost. An ``sld_last`` word could vanish

@@ -43,8 +43,13 @@ Clocks and resets
 - ``clk`` runs at 1.0 GHz and ``cfg_clk`` at 200 MHz, with no phase relation. Every crossing between them is inside
   the block.
 - In scan shift both clocks run at 100 MHz.
-- Both resets are asserted asynchronously and released inside the block. At power-up ``cfg_rst_n`` must have seen
-  three rising edges of ``cfg_clk`` before ``rst_n`` is released.
+- Both resets may change at any time. The block samples each on its own clock, through the first stage of a reset
+  synchronizer, so the clock must run while the reset is asserted, and a reset must stay low for at least three
+  cycles of its clock. At power-up ``cfg_rst_n`` must have seen three rising edges of ``cfg_clk`` before ``rst_n``
+  is released.
+- After ``rst_n`` alone, the block takes and drops tones until one with ``tin_packet_start``, and takes and drops
+  steering words until one with ``sld_first``. The constellation mapper and the weight engine need no reset of
+  their own.
 - The ``tout_`` outputs leave flops at the east edge with 650 ps of output delay. The IFFT's first butterfly takes
   them unregistered, so the chip must keep the wire from our pins to that logic inside the 650 ps budget it has
   given us.
@@ -61,8 +66,8 @@ Scan
 There are 16 chains. Chains 0 to 10 hold the ``clk`` registers and chains 11 to 15 the ``cfg_clk`` registers, so no
 chain mixes the two clocks. ``scan_mode`` bypasses both reset synchronizers and opens every clock gate. The ASAP7
 scan flop has only an inverting output, so a chain of odd length inverts the data. The chain lengths and their order
-are in ``build/smap/reports/scan_chains.txt``. The 15 synchronizer flops and the four asynchronous-reset flops of the
-reset synchronizers are not on a chain.
+are in ``build/smap/reports/scan_chains.txt``. The synchronizer flops, those of the two reset
+synchronizers included, are not on a chain.
 
 Power
 -----

@@ -9,7 +9,9 @@ export CTS_CLUSTER_SIZE = 20
 export CTS_CLUSTER_DIAMETER = 40
 export CTS_SINK_DISTANCE = 45
 export CTS_REPEATER = BUFx4_ASAP7_75t_L
+export PORT_REGISTER_LATE = 25
 export HOLD_SLACK_MARGIN = 10
+export MACRO_HOLD_UNCERTAINTY = 25
 export CLOCK_SLEW_LIMIT = 60
 export TYPICAL_LIBS = $(foreach vt,LVT SLVT,\
   $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_TT_nldm_211120.lib.gz \
@@ -22,6 +24,7 @@ export TYPICAL_LIBS = $(foreach vt,LVT SLVT,\
 export SIGNAL_LAYERS = M2-$(MAX_ROUTING_LAYER)
 export CLOCK_LAYERS = M4-$(MAX_ROUTING_LAYER)
 export ROUTE_ADJUSTMENT = 0.25
+export ROUTE_SETUP_MARGIN = 10
 export ROUTE_SETUP_FLOOR = -50
 export ROUTE_HOLD_FLOOR = -5
 export ROUTE_END_ITERATION = 64
@@ -39,9 +42,13 @@ export SDC_SHIFT ?= constraints/smap_shift.sdc
 PICTURE ?= $(BUILD_DIR)/layout.png
 
 # ECO
+# The hand-off and sign-off take the layout after the ECO round.
+export RELEASE_STAGE = 7_eco
 export ECO_SLOW_SPEF ?=
 export ECO_FAST_SPEF ?=
 export ECO_HOLD_BUFFER = BUFx2_ASAP7_75t_L
+export ECO_HOLD_MARGIN = 4
+export ECO_SETUP_MARGIN = 5
 export ECO_HOLD_SETUP_SPARE = 50
 
 # STAGE INPUTS
@@ -50,7 +57,9 @@ cts_INPUTS = $(BUILD_DIR)/place.odb flow/scripts/cts.tcl $(OPEN) $(COMMON) $(CLO
 route_INPUTS = $(BUILD_DIR)/5_cts.odb flow/scripts/route.tcl flow/scripts/extract.tcl $(OPEN) $(COMMON) $(CLOSURE)
 final_INPUTS = $(BUILD_DIR)/6_route.odb flow/scripts/final.tcl flow/scripts/extract.tcl flow/scripts/stream.py \
   $(OPEN) $(COMMON) $(CLOSURE)
-handoff_INPUTS = $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.v $(BUILD_DIR)/6_final.gds flow/scripts/views.tcl \
+eco_INPUTS = $(BUILD_DIR)/6_final.odb flow/scripts/eco.tcl flow/scripts/extract.tcl flow/scripts/stream.py $(OPEN) \
+  $(COMMON) $(CLOSURE)
+handoff_INPUTS = $(BUILD_DIR)/7_eco.odb $(BUILD_DIR)/7_eco.v $(BUILD_DIR)/7_eco.gds flow/scripts/views.tcl \
   flow/scripts/mode_sdc.tcl flow/scripts/corner.tcl flow/scripts/extract.tcl $(SDC_FUNC) $(SDC_SHIFT) $(COMMON) $(CLOSURE)
 SLEW_INPUTS = flow/scripts/clock_slew.tcl flow/scripts/corner.tcl flow/scripts/extract.tcl $(SDC_FUNC) $(CLOSURE)
 
@@ -79,8 +88,8 @@ $(HANDOFF_DIR)/$(DESIGN_NAME).lef: $(BUILD_DIR)/handoff.hash
 	$(call run_stage,views_ff,CORNER=ff $(OPENROAD) flow/scripts/views.tcl)
 	$(call run_stage,sdc_func,CORNER=ss VIEW_MODE=func VIEW_SDC=$(SDC_FUNC) $(OPENROAD) flow/scripts/mode_sdc.tcl)
 	$(call run_stage,sdc_shift,CORNER=ss VIEW_MODE=shift VIEW_SDC=$(SDC_SHIFT) $(OPENROAD) flow/scripts/mode_sdc.tcl)
-	cp $(BUILD_DIR)/6_final.gds $(HANDOFF_DIR)/$(DESIGN_NAME).gds
-	cp $(BUILD_DIR)/6_final.v $(HANDOFF_DIR)/$(DESIGN_NAME).v
+	cp $(BUILD_DIR)/7_eco.gds $(HANDOFF_DIR)/$(DESIGN_NAME).gds
+	cp $(BUILD_DIR)/7_eco.v $(HANDOFF_DIR)/$(DESIGN_NAME).v
 
 cts: $(BUILD_DIR)/reports/clock_slew_5_cts.pass
 route: $(BUILD_DIR)/6_route.odb
@@ -88,15 +97,17 @@ final: $(BUILD_DIR)/6_final.gds $(BUILD_DIR)/reports/clock_slew_6_final.pass
 handoff: $(HANDOFF_DIR)/$(DESIGN_NAME).lef
 
 # ECO ROUND
-# A round patches the finished layout in place, so the database before it is kept beside the reports.
-eco: $(BUILD_DIR)/6_final.gds
-	@mkdir -p $(BUILD_DIR)/eco
-	cp $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/eco/6_final_before.odb
+# A scripted round on the finished layout mends the last timing and electrical misses. It reads 6_final and
+# writes 7_eco, so the layout before it stays beside it.
+$(BUILD_DIR)/7_eco.gds: $(BUILD_DIR)/eco.hash
 	$(call run_stage,eco,$(OPENROAD) flow/scripts/eco.tcl)
-	$(call run_stage,eco_stream,$(KLAYOUT_PYTHON) flow/scripts/stream.py)
-	$(call run_stage,clock_slew_eco,CORNER=tt CHECK_STAGE=6_final $(OPENROAD) flow/scripts/clock_slew.tcl)
+	$(call run_stage,eco_stream,STREAM_STAGE=7_eco $(KLAYOUT_PYTHON) flow/scripts/stream.py)
 
-picture: $(BUILD_DIR)/6_final.def
-	$(KLAYOUT_PYTHON) flow/scripts/picture.py $(BUILD_DIR)/6_final.def $(PICTURE)
+$(BUILD_DIR)/7_eco.odb $(BUILD_DIR)/7_eco.def $(BUILD_DIR)/7_eco.v: $(BUILD_DIR)/7_eco.gds
+
+eco: $(BUILD_DIR)/7_eco.gds $(BUILD_DIR)/reports/clock_slew_7_eco.pass
+
+picture: $(BUILD_DIR)/$(RELEASE_STAGE).def
+	$(KLAYOUT_PYTHON) flow/scripts/picture.py $(BUILD_DIR)/$(RELEASE_STAGE).def $(PICTURE)
 
 .PHONY: cts route final handoff eco picture

@@ -45,6 +45,7 @@ export NO_SCAN_MODULES = smap_sync smap_reset_sync
 # FLOORPLAN
 export CORE_UTILIZATION = 0.54
 export ASPECT_RATIO = 1.4
+export CORE_WIDTH = 158.112
 export CORE_MARGIN = 4.32
 export PLACE_SITE = asap7sc7p5t
 export STBC_MACRO = fakeram7_2048x39

@@ -3,12 +3,13 @@ design = "design.json"
 patience = 4
 
 [vars]
-stage = "6_final"
+build = "build/smap"
+stage = "7_eco"
 
 [files]
-synth = "build/smap/synth.v"
-odb = "build/smap/$stage.odb"
-gds = "build/smap/6_final.gds"
+synth = "$build/synth.v"
+odb = "$build/$stage.odb"
+gds = "$build/$stage.gds"
 
 [[mode]]
 name = "func"
@@ -35,7 +36,7 @@ reason = "scan flops replace the plain flops after the power grid and the chains
 scheme = "reset"
 from = ["rst_n", "cfg_rst_n"]
 modes = ["func"]
-reason = "each reset is asserted asynchronously and released through smap_reset_sync in its own clock domain"
+reason = "each reset enters only the first stage of smap_reset_sync in its own clock domain, which synchronizes both its assertion and its release"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -44,7 +45,7 @@ reason = "the apply request, its acknowledge and the core status bits are levels
 
 [[crossing]]
 scheme = "qualified"
-from = ["transfer_shift[*]_reg", "transfer_mode[*]_reg", "transfer_ru_map[*]_reg", "transfer_clear_sticky_reg"]
+from = ["transfer_shift[*]_reg", "transfer_mode[*]_reg", "transfer_ru_map[*]_reg", "transfer_clear_sticky_reg", "transfer_discard_load_reg"]
 reason = "the transfer register changes only when a request starts, and the core copies it into the armed settings only while the synchronized request is high"
 
 # POWER

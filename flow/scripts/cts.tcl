@@ -60,6 +60,14 @@ foreach net [$block getNets] {
     }
   }
 
+  # A repeater behind a tree buffer is fed from that buffer's input, so that it stands beside the buffer instead of
+  # after it. Its sinks then arrive with the rest of the level, which keeps port registers near the mean arrival.
+  set feed $net
+  set driver_master [[$driver getInst] getMaster]
+  if {[string match BUF* [$driver_master getName]]} {
+    set feed [[[$driver getInst] findITerm A] getNet]
+  }
+
   # Far sinks that lie close together share a repeater.
   set groups {}
   foreach iterm $far {
@@ -94,7 +102,7 @@ foreach net [$block getNets] {
       $iterm disconnect
       $iterm connect $branch
     }
-    [$buffer findITerm A] connect $net
+    [$buffer findITerm A] connect $feed
     [$buffer findITerm Y] connect $branch
     $buffer setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
     $buffer setPlacementStatus PLACED
@@ -113,7 +121,60 @@ report_clock_skew -setup > $build/reports/clock_skew_cts_built.txt
 set ::clock_tree_built 1
 read_constraints
 check_constraints cts
+add_macro_hold_margin
 estimate_parasitics -placement
+
+# PORT REGISTERS
+# The port budgets count from the mean clock arrival at the port registers, and sign-off holds each of them within
+# 50 ps of that mean. A port register that arrives late behind a tree buffer is moved up beside that buffer, onto
+# the net that feeds it.
+proc port_register_arrivals {} {
+  set inputs [get_ports {tin_valid tin_data[*] tin_ru[*] tin_tone[*] tin_symbol_start tin_symbol_end
+    tin_packet_start tout_strobe sld_valid sld_row[*] sld_group[*] sld_data[*] sld_first sld_last rst_n}]
+  set outputs [get_ports {tin_ready tout_* sld_ready}]
+  set cells {}
+  foreach end [find_timing_paths -from $inputs -group_path_count 5000 -endpoint_path_count 1] {
+    lappend cells [get_full_name [[[$end path] pin] instance]]
+  }
+  foreach end [find_timing_paths -to $outputs -group_path_count 5000 -endpoint_path_count 1] {
+    lappend cells [get_full_name [[get_property $end startpoint] instance]]
+  }
+  set arrivals {}
+  foreach cell [lsort -unique $cells] {
+    set pin [get_pins -quiet $cell/CLK]
+    if {$pin ne "" && ![string match ICG* [get_property [get_cells $cell] ref_name]]} {
+      dict set arrivals $cell [get_property $pin arrival_max_rise]
+    }
+  }
+  return $arrivals
+}
+
+set arrivals [port_register_arrivals]
+set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+set moved 0
+dict for {cell arrival} $arrivals {
+  if {$arrival < $mean + $::env(PORT_REGISTER_LATE)} {
+    continue
+  }
+  set clock_pin [[$block findInst $cell] findITerm CLK]
+  set leaf [$clock_pin getNet]
+  foreach iterm [$leaf getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set buffer [$iterm getInst]
+    }
+  }
+  if {![string match BUF* [[$buffer getMaster] getName]]} {
+    continue
+  }
+  $clock_pin disconnect
+  $clock_pin connect [[$buffer findITerm A] getNet]
+  incr moved
+}
+estimate_parasitics -placement
+set arrivals [port_register_arrivals]
+set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+set spread [expr {max([tcl::mathfunc::max {*}[dict values $arrivals]] - $mean, $mean - [tcl::mathfunc::min {*}[dict values $arrivals]])}]
+puts "cts: $moved port registers moved up one tree level, [dict size $arrivals] port registers within [format %.1f $spread] ps of their mean"
 repair_timing -setup -hold -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns 100
 
 # LEGALIZATION

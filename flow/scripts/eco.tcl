@@ -12,12 +12,13 @@ source flow/scripts/extract.tcl
 
 # PARASITICS
 # Sign-off's own extraction is read when it is given, one file a corner, so the round starts from the slack that
-# sign-off reports. Otherwise the layout is extracted here.
+# sign-off reports. Otherwise the final stage's extraction of the same layout is read. Extracting here would drop
+# the router's patches from the database that this stage writes.
 if {$::env(ECO_SLOW_SPEF) ne "" && $::env(ECO_FAST_SPEF) ne ""} {
   read_spef -corner slow $::env(ECO_SLOW_SPEF)
   read_spef -corner fast $::env(ECO_FAST_SPEF)
 } else {
-  extract_stage $build/reports/eco_before.spef
+  read_spef $build/6_final.spef
 }
 report_stage eco_before
 report_check_types -max_slew -max_capacitance -violators > $build/reports/electrical_eco_before.txt
@@ -33,8 +34,7 @@ proc net_pins {} {
     set terms {}
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      lappend terms [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
-        {*}[$inst getLocation] [$inst getOrient]]
+      lappend terms [list [$inst getName] [[$iterm getMTerm] getName] {*}[$inst getLocation] [$inst getOrient]]
     }
     dict set pins [$net getName] [lsort $terms]
   }
@@ -47,71 +47,109 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
-# REPAIR
-remove_fillers
+# THRESHOLD SWAPS
+# Setup misses are first mended by swapping cells on the failing paths to a faster threshold flavor. The flavors
+# share footprint and pins, so no wire changes and the routed layout stays as it is.
+# The global router must hold its routes while cells change, or its callback on a swapped cell crashes.
 global_route -start_incremental
-repair_design -slew_margin 0 -cap_margin 0
-repair_timing -setup -hold -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns 100
-
-# repair_timing can leave a few hold endpoints in each round. Those with setup slack to spare get a delay buffer
-# right at the pin.
-set added 0
-foreach end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
-  set pin [[$end path] pin]
-  if {[get_property $pin slack_max] < $::env(ECO_HOLD_SETUP_SPARE)} {
-    continue
-  }
-  insert_buffer -load_pins [get_full_name $pin] -buffer_cell $::env(ECO_HOLD_BUFFER) \
-    -buffer_name eco_hold_buffer_$added -net_name eco_hold_net_$added
-  incr added
-}
-puts "eco: $added hold buffers inserted at endpoints"
-
-# LEGALIZATION
-# Cells that the repair left alone are locked, so that only new and resized cells move.
-set locked {}
+repair_timing -setup -sequence vt_swap -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
+global_route -end_incremental
+set swapped 0
 foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName] &&
-      [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+  if {[dict exists $masters [$inst getName]] && [dict get $masters [$inst getName]] ne [[$inst getMaster] getName]} {
+    incr swapped
   }
 }
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+puts "eco: $swapped cells swapped to another threshold flavor"
 
-# TOUCHED NETS
-# A net whose pins changed or moved loses its wires, and is routed again from scratch.
-set touched 0
-dict for {name terms} [net_pins] {
-  if {[dict exists $before $name] && [dict get $before $name] eq $terms} {
-    continue
+# Hold misses and electrical misses need new buffers and so new wires. Without them the round ends here.
+set hold_misses [llength [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+  -slack_max 0]]
+unset_case_analysis [get_ports scan_mode]
+set electrical_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+set_case_analysis 0 [get_ports scan_mode]
+puts "eco: [format %.1f [worst_slack -max]] ps setup, $hold_misses hold endpoints below 0 ps,\
+  $electrical_misses slew and capacitance misses"
+
+if {$hold_misses > 0 || $electrical_misses > 0} {
+  # ROUTED REPAIR
+  remove_fillers
+  global_route -start_incremental
+
+  # repair_design skips nets under case analysis, so the case on scan_mode is lifted while it runs.
+  unset_case_analysis [get_ports scan_mode]
+  repair_design -slew_margin 0 -cap_margin 0
+  set_case_analysis 0 [get_ports scan_mode]
+  # The round's hold margin is smaller than the tree stage's, so that only endpoints near a miss get buffers and few
+  # routed nets are touched.
+  repair_timing -setup -hold -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) -repair_tns 100
+
+  # repair_timing can leave a few hold endpoints in each round. Those with setup slack to spare get a delay buffer
+  # right at the pin.
+  set added 0
+  foreach end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
+    set pin [[$end path] pin]
+    if {[get_property $pin slack_max] < $::env(ECO_HOLD_SETUP_SPARE)} {
+      continue
+    }
+    insert_buffer -load_pins [get_full_name $pin] -buffer_cell $::env(ECO_HOLD_BUFFER) \
+      -buffer_name eco_hold_buffer_$added -net_name eco_hold_net_$added
+    incr added
   }
-  set wire [[$block findNet $name] getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+  puts "eco: $added hold buffers inserted at endpoints"
+
+  # LEGALIZATION
+  # Cells that the repair left alone are locked, so that only new and resized cells move.
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName] &&
+        [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
   }
-  incr touched
-}
-puts "eco: [expr {[llength [$block getInsts]] - [dict size $masters]}] cells added, $touched nets to route again"
-global_route -end_incremental -congestion_report_file $build/reports/congestion_eco.rpt
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
 
-# DETAILED ROUTE
-detailed_route -output_drc $build/reports/eco_drc.rpt -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1
-set violations [detailed_route_num_drvs]
-set antennas [check_antennas -report_file $build/reports/antenna_eco.txt]
-if {$violations > 0 || $antennas > 0 || ![design_is_routed -verbose]} {
-  error "the ECO's routing left $violations violations and $antennas antenna violations"
-}
+  # TOUCHED NETS
+  # A net whose pins changed or moved loses its wires, and is routed again from scratch.
+  set touched 0
+  dict for {name terms} [net_pins] {
+    if {[dict exists $before $name] && [dict get $before $name] eq $terms} {
+      continue
+    }
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr touched
+  }
+  set new_cells 0
+  foreach inst [$block getInsts] {
+    if {![dict exists $masters [$inst getName]]} {
+      incr new_cells
+    }
+  }
+  puts "eco: $new_cells cells added, $touched nets to route again"
+  global_route -end_incremental -congestion_report_file $build/reports/congestion_eco.rpt
 
-# FILL
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
+  # DETAILED ROUTE
+  detailed_route -output_drc $build/reports/eco_drc.rpt -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1
+  set violations [detailed_route_num_drvs]
+  set antennas [check_antennas -report_file $build/reports/antenna_eco.txt]
+  if {$violations > 0 || $antennas > 0 || ![design_is_routed -verbose]} {
+    error "the ECO's routing left $violations violations and $antennas antenna violations"
+  }
+
+  # FILL
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement -verbose
+}
 check_supplies eco
 
 # OUTPUTS
@@ -123,10 +161,12 @@ foreach lib [[ord::get_db] getLibs] {
     }
   }
 }
-write_stage 6_final
-write_def $build/6_final.def
-write_verilog -remove_cells $physical $build/6_final.v
+write_stage 7_eco
+write_def $build/7_eco.def
+write_verilog -remove_cells $physical $build/7_eco.v
 
 # REPORTS
-extract_stage $build/6_final.spef
+extract_stage $build/7_eco.spef
 report_stage eco
+report_clock_skew -setup -digits 1 > $build/reports/clock_skew_eco.txt
+report_clock_skew -hold -digits 1 >> $build/reports/clock_skew_eco.txt

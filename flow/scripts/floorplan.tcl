@@ -39,7 +39,11 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
-set core_width [expr {ceil(sqrt($core_area / $aspect) / $site_width) * $site_width}]
+
+# OUTLINE
+# The core width was fixed at RTL freeze, from 54% utilization and an aspect of 1.4 on the netlist of that time.
+# Later netlists keep that outline.
+set core_width [expr {round($::env(CORE_WIDTH) / $site_width) * $site_width}]
 set core_height [expr {round($aspect * $core_width / $row_height) * $row_height}]
 
 # The outline is exactly 1.4 times as tall as wide, and the side margins are whole sites. The lower margin is a
@@ -211,7 +215,7 @@ proc place_edge {names edge layer from to} {
 
 set tone_in [ports_like {tin_valid tin_ready tin_packet_start tin_symbol_start tin_symbol_end tin_tone* tin_ru* tin_data*}]
 set tone_out [ports_like {tout_strobe tout_valid tout_packet_start tout_symbol_start tout_symbol_end tout_tone* tout_ru* tout_data*}]
-set steer_load [ports_like {sld_valid sld_ready sld_last sld_row* sld_group* sld_data*}]
+set steer_load [ports_like {sld_valid sld_ready sld_first sld_last sld_row* sld_group* sld_data*}]
 set south [ports_like {scan_en scan_mode scan_in* scan_out* rst_n clk cfg_clk cfg_rst_n reg_req reg_write reg_ack reg_addr* reg_wdata* reg_rdata*}]
 set placed [concat $tone_in $tone_out $steer_load $south]
 set all [ports_like *]

@@ -1,6 +1,6 @@
 source flow/scripts/corner.tcl
 set handoff $::env(HANDOFF_DIR)
-read_db $build/6_final.odb
+read_db $build/$::env(RELEASE_STAGE).odb
 read_spef $handoff/$::env(DESIGN_NAME)_$corner.spef
 
 # The port budgets name the register nearest the tree's mean arrival, so the SDC is written as timed on the final

@@ -110,6 +110,21 @@ proc check_crossings {stage} {
 }
 
 # REPORTS
+# MACRO HOLD MARGIN
+# The SRAM write-data pins crowd each macro's left edge, and their hold slack fell by up to 16 ps from global route
+# to the routed layout. The flow's repairs therefore ask for more hold uncertainty at the SRAM clock pins than the
+# sign-off SDC gives. This is a repair target only and never reaches the sign-off constraints.
+proc add_macro_hold_margin {} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend pins [sta::get_pins [$inst getName]/clk]
+    }
+  }
+  set_clock_uncertainty -hold [expr {$::env(MACRO_HOLD_UNCERTAINTY)}] $pins
+  puts "macro hold margin: [llength $pins] SRAM clock pins at $::env(MACRO_HOLD_UNCERTAINTY) ps of hold uncertainty"
+}
+
 proc report_stage {stage} {
   set report $::build/reports/timing_$stage.txt
   report_worst_slack -max > $report

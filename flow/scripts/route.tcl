@@ -3,6 +3,7 @@ read_stage 5_cts
 set ::clock_tree_built 1
 read_constraints
 check_constraints route
+add_macro_hold_margin
 set_parasitics
 set_dont_use $::env(DONT_USE)
 
@@ -31,8 +32,10 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion
 
+# Setup is repaired here to a margin over zero, because the worst paths moved by a few ps either way from global
+# route to the routed layout.
 estimate_parasitics -global_routing
-repair_timing -setup -hold -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns 100
+repair_timing -setup -hold -setup_margin $::env(ROUTE_SETUP_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns 100
 global_connect
 global_route -start_incremental
 detailed_placement

@@ -6,6 +6,7 @@ import klayout.db as db
 
 build = os.environ["BUILD_DIR"]
 design = os.environ["DESIGN_NAME"]
+stage = os.environ.get("STREAM_STAGE", "6_final")
 
 # TECHNOLOGY
 # LEF paths in the platform's .lyt count from the DEF's folder, and a missed LEF drops the vias with only a warning.
@@ -21,7 +22,7 @@ config.produce_regions = False
 
 # DESIGN
 layout = db.Layout()
-layout.read(os.path.join(build, "6_final.def"), options)
+layout.read(os.path.join(build, f"{stage}.def"), options)
 top = layout.cell(design)
 if top is None:
     sys.exit(f"no cell {design} in the DEF")
@@ -55,6 +56,6 @@ for cell in result.each_cell():
 if errors:
     sys.exit("\n".join(errors))
 
-target = os.path.join(build, "6_final.gds")
+target = os.path.join(build, f"{stage}.gds")
 result.write(target)
 print(f"stream: {target}, {result.cells()} cells, from {len(gds_files)} GDS files")

@@ -1,7 +1,7 @@
 source flow/scripts/corner.tcl
 set handoff $::env(HANDOFF_DIR)
 file mkdir $handoff
-read_db $build/6_final.odb
+read_db $build/$::env(RELEASE_STAGE).odb
 
 # CONSTRAINTS
 # write_timing_model puts the input driver's delay into every arc, which the integrating level then counts a second
