@@ -681,18 +681,21 @@ Power grid and IR drop
    * - M1, M2
      - Rails along the standard-cell rows
    * - M5, M6
-     - Straps over the core. M5 also straps the macros' M4 supply pins over each macro.
-   * - M7, M8
-     - Straps
-   * - M9
-     - Straps that are the block's supply pins
+     - Straps over the core at a pitch of 10.8 um for each net. Over each macro, M5 straps at 2.16 um pick up the
+       macro's M4 supply bars, and M6 straps at 10.8 um carry them to M7.
+   * - M7
+     - Upright straps, 0.544 um wide, at 10.8 um for each net, so that every macro is crossed by both nets
+   * - M8, M9
+     - Straps 1.6 um wide at 32.4 um. The M9 straps are the block's supply pins.
 
 The target is a static drop of at most 3% on each rail. We judge it at the SS supply of 0.63 V, which allows 18.9 mV
 on ``VDD`` and 18.9 mV on ``VSS``. The sign-off drop check works at the power and supply of the corner named in its
 power settings, which is the typical corner (0.70 V) unless another is named. There 3% would allow 21 mV, so the check
 runs at the slow corner, where leakage is also highest.
 
-The macros are taken at 4 x 5 mW + 2 x 7 mW = 34 mW, which is 54 mA at 0.63 V. The logic power is estimated from the
+The macros are taken at 4 x 5 mW + 2 x 7 mW = 34 mW, which is 54 mA at 0.63 V. Most of it enters the grid over
+the macros themselves, so the grid must rise to M7 there. Without M6 over the macros, the first routed layout sent
+each steering macro's 8 mA along 84 um of M5 to its south edge and dropped 4.39% on ``VSS`` just below the macros. The logic power is estimated from the
 workload run's activity. The block is one level, so the whole 3% is its own, and the chip's bump drop comes on top
 at the chip level.
 

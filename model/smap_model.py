@@ -487,6 +487,20 @@ def process_packet(symbols, settings, store):
 
 
 # TRANSACTION-LEVEL BLOCK
+def merge_applies(controls):
+    """The CONTROL word of the single apply into which writes queued behind an apply in flight merge.
+
+    It carries CLEAR_STICKY and DISCARD_LOAD if any write with APPLY had them. A write without APPLY does
+    nothing, and with no APPLY among the writes the result is 0.
+    """
+    merged = 0
+    for control in controls:
+        check_unsigned(control, 32, "CONTROL word")
+        if control & CONTROL_APPLY:
+            merged |= control & (CONTROL_APPLY | CONTROL_CLEAR_STICKY | CONTROL_DISCARD_LOAD)
+    return merged
+
+
 class SmapModel:
     """The whole block at transaction level; calls take effect in the order they are made.
 
@@ -574,6 +588,17 @@ class SmapModel:
         if discard_load:
             self.set_complete[1 - self.active.steer_set] = False
             self.load_open = False
+
+    def queued_applies(self, controls):
+        """CONTROL writes made while the first of them is in flight, as the core takes them.
+
+        The first arms alone, and the rest arm after it as one merged apply (see merge_applies). Both arm
+        the staging values held at the time of the call.
+        """
+        if not controls or not controls[0] & CONTROL_APPLY:
+            raise ValueError("the apply in flight needs APPLY, got %r" % (controls,))
+        self.reg_write(CONTROL, controls[0])
+        self.reg_write(CONTROL, merge_applies(controls[1:]))
 
     def adopt(self, settings):
         """A packet start leaving the entry register: the settings become active.

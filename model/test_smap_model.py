@@ -394,6 +394,40 @@ def discard_load():
 
 
 @test
+def queued_applies_merge():
+    apply = sm.CONTROL_APPLY
+    clear = sm.CONTROL_CLEAR_STICKY
+    discard = sm.CONTROL_DISCARD_LOAD
+    expect(sm.merge_applies([]), 0)
+    expect(sm.merge_applies([apply, apply]), apply)
+    expect(sm.merge_applies([apply | clear, apply | discard, apply]), apply | clear | discard)
+    expect(sm.merge_applies([clear | discard, apply, 0x8 | apply]), apply)
+    expect(sm.merge_applies([discard]), 0)
+
+    model = sm.SmapModel()
+    word = sm.pack_coeffs([(30, -30), (0, 0), (0, 0), (0, 0)])
+    model.load(0, 2, word, first=True, last=True)
+    model.late_symbol()
+    expect(model.reg_read(sm.STATUS), 0x08C)
+
+    # applies queued without DISCARD_LOAD leave the complete set locked
+    model.queued_applies([apply, apply])
+    expect(model.reg_read(sm.STATUS), 0x088)
+    expect(model.load_ready(), False)
+    expect_raises(sm.NotReady, model.load, 0, 2, word, True)
+    model.queued_applies([apply, apply | clear, apply])
+    expect(model.reg_read(sm.STATUS), 0x080)
+    expect(model.load_ready(), False)
+
+    # one queued DISCARD_LOAD frees the set even when a later apply merges without it
+    model.queued_applies([apply, apply | discard, apply])
+    expect(model.reg_read(sm.STATUS), 0x000)
+    expect(model.load(1, 2, word, last=True), None)
+    expect(model.store.written(1, 1, 2), False)
+    expect_raises(ValueError, model.queued_applies, [discard, apply])
+
+
+@test
 def loads_begin_with_a_first_word():
     model = sm.SmapModel()
     word = sm.pack_coeffs([(1, 2), (3, 4), (5, 6), (7, 8)])

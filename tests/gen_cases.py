@@ -673,6 +673,36 @@ def case_apply_race():
     c.apply()
     c.cmd("EXPECT_OUT_BUSY", p4)
     c.packet(c.make_symbols([tones] * 4, rus))
+
+    # an apply queued behind one in flight keeps a complete set 0 locked
+    # The waiting job starts with sld_first, so a discard that nobody wrote would let it rewrite set 0.
+    c.load(c.words(groups))
+    c.cmd("WAIT_LOAD")
+    c.status()
+    waiting = c.words(groups)
+    c.load(waiting, last=False, model=False)
+    c.stage(settings(rng, 1, rus=rus_list))
+    c.apply()
+    c.cmd("EXPECT_SLD_IDLE", 50)
+    p6 = c.packet(c.make_symbols([tones] * 2, rus), flags=FLAG_HOLD)
+    c.cmd("WAIT_IN_SYM", c.first_symbol(p6))
+    c.stage(settings(rng, 1, rus=rus_list))
+    c.cmd("REG_WRITE", sm.CONTROL, sm.CONTROL_APPLY)
+    c.cmd("REG_WRITE", sm.CONTROL, sm.CONTROL_APPLY)
+    c.read(sm.STATUS, c.model.status() | sm.STATUS_APPLY_BUSY | sm.STATUS_APPLY_QUEUED, 0x1FF)
+    c.cmd("EXPECT_SLD_IDLE", 100)
+    c.cmd("RELEASE_STROBE", p6)
+    c.poll(sm.STATUS, 0, 0x3)
+    c.model.queued_applies([sm.CONTROL_APPLY, sm.CONTROL_APPLY])
+    c.cmd("EXPECT_SLD_IDLE", 100)
+    c.status()
+
+    # set 0 is then applied with the words of its complete load, and the waiting job goes to set 1
+    c.stage(settings(rng, 0, rus=rus_list))
+    c.apply()
+    c.packet(c.make_symbols([tones] * 2, rus))
+    c.cmd("WAIT_LOAD")
+    c.model_load(waiting, last=False)
     c.finish()
     return c
 
