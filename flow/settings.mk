@@ -38,6 +38,7 @@ export SYNTH_FLOP_LIB = $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
 export ABC_VT_TAGS = LVT SLVT
 export ABC_DRIVER = BUFx2_ASAP7_75t_L
 export ABC_LOAD_FF = 4
+export SYNTH_PREFIX_ADDERS = 1
 export TIE_LOW = TIELOx1_ASAP7_75t_L L
 export TIE_HIGH = TIEHIx1_ASAP7_75t_L H
 export NO_SCAN_MODULES = smap_sync smap_reset_sync

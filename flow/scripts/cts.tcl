@@ -156,7 +156,7 @@ dict for {cell arrival} $arrivals {
   if {$arrival < $mean + $::env(PORT_REGISTER_LATE)} {
     continue
   }
-  set clock_pin [[$block findInst $cell] findITerm CLK]
+  set clock_pin [[sta::sta_to_db_inst [get_cells $cell]] findITerm CLK]
   set leaf [$clock_pin getNet]
   foreach iterm [$leaf getITerms] {
     if {[$iterm isOutputSignal]} {

@@ -56,6 +56,12 @@ foreach module $::env(NO_SCAN_MODULES) {
     }
   }
 }
+
+# Carry chains are mapped as Kogge-Stone prefix adders ahead of the generic map. Left as ripple chains, the final
+# adders of the row sums reached ABC at 31 levels, and what ABC made of them moved by over 50 ps between netlists.
+if {$::env(SYNTH_PREFIX_ADDERS)} {
+  techmap -map +/techmap.v -map +/choices/kogge-stone.v
+}
 synth -top $::env(DESIGN_NAME) -noabc -run fine:check
 chformal -remove
 delete t:\$print

@@ -69,9 +69,9 @@ OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout with its Python module (`$
 | Command | What it does |
 |---|---|
 | `make place` | Synthesis, floorplan, power grid, scan flops, global placement, chain stitching, repair, detailed placement |
-| `make cts route final` | Clock tree, global and detailed routing, fill, final database, DEF, netlist and GDS |
-| `make handoff` | LEF, Liberty at SS and FF, SPEF, SDC per mode, netlist and GDS in `build/smap/handoff/` |
-| `make eco` | One scripted ECO round on the finished layout |
+| `make cts route final` | Clock tree, global and detailed routing, fill, final database (`6_final`), DEF, netlist and GDS |
+| `make eco` | The scripted ECO round on `6_final`, which writes the release layout `7_eco` (database, DEF, netlist, SPEF, GDS) |
+| `make handoff` | LEF, Liberty at SS and FF (one session a corner), SPEF, SDC per mode, netlist and GDS of `7_eco` in `build/smap/handoff/` |
 | `make signoff` | Everything above, then `signoff run signoff/smap.toml` and the project's own checks |
 | `make ci` | The test command (below) |
 
@@ -91,7 +91,7 @@ macro or an unconnected supply, and ends with the floorplan check), and `signoff
 It closes with a line `N passed, M failed`.
 
 The project's own checks, for what `signoff` does not measure, are in `checks/` and run by `checks/run_all.sh`:
-the X check after reset, the scan flush through all 16 chains, per-stage setup slack of the tone pipeline, the SLVT
+the X check after reset, the reset synchronizer check, the scan flush through all 16 chains, per-stage setup slack of the tone pipeline, the SLVT
 share, and the floorplan check (utilization, outline, keep-outs, pin sides, macro orientation, routing layers,
 chains).
 
@@ -100,12 +100,14 @@ Each of these was seen failing once on a bad input, which it can plant itself:
 | Check | Bad input | What it printed |
 |---|---|---|
 | `checks/xprop.sh --fault` | `rst_n` never asserted | `FAIL xprop`, control outputs unknown in 731 of 731 samples |
+| `checks/reset_sync.sh --fault` | the reset synchronizer of commit bf3fd2c, which cleared its chain asynchronously | `ready_reset_n went to 0 at 12.501 ns, 0.001 ns after a rising edge`, 254 errors, `FAIL reset_sync` |
 | `checks/scan_flush.sh --fault` | one flop of chain 3 rewired to `scan_in[3]` | `chain 3 shifts through 208 stages without inversion, 416 expected` |
 | `checks/stage_slack.tcl` with `STAGE_WINDOW="0 1"` | a window no stage can meet | `4 of 4 stages outside 0 to 1 ps` |
 | `checks/vt_mix.tcl` with `VT_FAULT=1` | LVT cells swapped to SLVT in memory | `SLVT is 100.0 % of the logic cells` |
 | `checks/floorplan.tcl` | a copy with one STBC macro moved 5 um and `tout_valid` on the west edge | channel, halo and pin-side items fail |
 | flow stops (`make ci-flow`) | an unmatched constraint, floating scan inputs, an unbounded crossing, an off-grid macro, a disconnected supply pin | each stopped the run with an error |
 | the bench | one bit flipped in an expected-output vector | `packet 0 output tone 100 mismatch`, `BENCH FAIL` |
+| bench runs `apply_race`, `steer_lock`, `steer_reset`, `core_reset` | the RTL of bf3fd2c (no load protection, first-word marker, synchronous reset assertion or drop after a core reset), in a scratch copy | `sld_ready high while the load set is complete or there is none`, `packet 1 output tone 0 mismatch`, `tin_ready fell at edge 1 of the core reset, before the ready reset`, `packet 2 output tone 0 mismatch` |
 | the model's self-test | rounding, rotation direction and Alamouti sign broken in a copy | 2 to 7 tests fail |
 
 ## Open items
