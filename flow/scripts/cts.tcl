@@ -111,6 +111,25 @@ foreach net [$block getNets] {
 }
 puts "cts: $repeaters clock repeaters for sinks over $::env(CTS_SINK_DISTANCE) um from their driver"
 
+# MACRO CLOCK DRIVERS
+# The SRAM clock pins sit at the macros' far end and load the leaf more than a register does. BUFx12 leaves shared
+# by two macros reached them at 60.2 ps of slew at TT, so the buffers that drive a macro clock pin are upsized.
+set upsized 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [[[$inst findITerm clk] getNet] getITerms] {
+    set driver [$iterm getInst]
+    if {[$iterm isOutputSignal] && [string match BUF* [[$driver getMaster] getName]] &&
+        [[$driver getMaster] getName] ne $::env(CTS_MACRO_DRIVER)} {
+      $driver swapMaster [[ord::get_db] findMaster $::env(CTS_MACRO_DRIVER)]
+      incr upsized
+    }
+  }
+}
+puts "cts: $upsized macro clock drivers upsized to $::env(CTS_MACRO_DRIVER)"
+
 global_connect
 detailed_placement
 estimate_parasitics -placement
