@@ -118,3 +118,53 @@ macros. The record column names the file in this folder that tells the story of 
      - 0
      - cell area 7,669 um2
      - ``06_first_signoff.rst``
+   * - second pass, ripple final adders
+     - 5
+     - clock tree, stopped
+     - -88.7
+     - -1262.3
+     - +7.3
+     -
+     -
+     - 48,251 synthesized (repair -47.2 ps)
+     - ``07_second_pass.rst``
+   * - second pass, Kogge-Stone final adders
+     - 5
+     - detailed placement
+     - +8.0
+     - 0.0
+     - -11.5
+     -
+     -
+     - 48,664 placed, 4.3% SLVT
+     - ``07_second_pass.rst``
+   * - second pass, clock tree, repeaters beside the leaf buffers
+     - 5
+     - clock tree
+     - +0.2
+     - 0.0
+     - +8.1
+     -
+     -
+     - clock slew 56.2 ps at TT
+     - ``07_second_pass.rst``
+   * - second pass, repeaters beside the leaf buffers
+     - 5
+     - global route, stopped in detailed route
+     - -25.9
+     - -1481.8
+     - +9.6
+     - 0
+     -
+     - repeater-fed registers 40 to 115 ps after the mean
+     - ``07_second_pass.rst``
+   * - second pass, late port registers moved up a level
+     - 5
+     - global route
+     - +11.3
+     - 0.0
+     - +9.8
+     - 0
+     -
+     - 117 port registers moved
+     - ``07_second_pass.rst``

@@ -60,14 +60,6 @@ foreach net [$block getNets] {
     }
   }
 
-  # A repeater behind a tree buffer is fed from that buffer's input, so that it stands beside the buffer instead of
-  # after it. Its sinks then arrive with the rest of the level, which keeps port registers near the mean arrival.
-  set feed $net
-  set driver_master [[$driver getInst] getMaster]
-  if {[string match BUF* [$driver_master getName]]} {
-    set feed [[[$driver getInst] findITerm A] getNet]
-  }
-
   # Far sinks that lie close together share a repeater.
   set groups {}
   foreach iterm $far {
@@ -102,7 +94,7 @@ foreach net [$block getNets] {
       $iterm disconnect
       $iterm connect $branch
     }
-    [$buffer findITerm A] connect $feed
+    [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $branch
     $buffer setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
     $buffer setPlacementStatus PLACED
@@ -145,8 +137,8 @@ estimate_parasitics -placement
 
 # PORT REGISTERS
 # The port budgets count from the mean clock arrival at the port registers, and sign-off holds each of them within
-# 50 ps of that mean. A port register that arrives late behind a tree buffer is moved up beside that buffer, onto
-# the net that feeds it.
+# 50 ps of that mean. A port register that arrives late behind a tree buffer or repeater is moved up one level, onto
+# the net that feeds that buffer.
 proc port_register_arrivals {} {
   set inputs [get_ports {tin_valid tin_data[*] tin_ru[*] tin_tone[*] tin_symbol_start tin_symbol_end
     tin_packet_start tout_strobe sld_valid sld_row[*] sld_group[*] sld_data[*] sld_first sld_last rst_n}]
