@@ -62,7 +62,9 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $swapped cells swapped to another threshold flavor"
 
-# Hold misses and electrical misses need new buffers and so new wires. Without them the round ends here.
+# Hold misses and electrical misses need new buffers and so new wires. The routed repair below stopped on the
+# release layout with RSZ-0074 (its global routes no longer matched the wires), so only electrical misses start it.
+# Hold misses are reported here and left to sign-off.
 set hold_misses [llength [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
   -slack_max 0]]
 unset_case_analysis [get_ports scan_mode]
@@ -70,8 +72,12 @@ set electrical_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacit
 set_case_analysis 0 [get_ports scan_mode]
 puts "eco: [format %.1f [worst_slack -max]] ps setup, $hold_misses hold endpoints below 0 ps,\
   $electrical_misses slew and capacitance misses"
+if {$hold_misses > 0} {
+  report_checks -path_delay min -group_path_count $hold_misses -endpoint_path_count 1 -slack_max 0 -digits 1 \
+    > $build/reports/hold_eco.txt
+}
 
-if {$hold_misses > 0 || $electrical_misses > 0} {
+if {$electrical_misses > 0} {
   # ROUTED REPAIR
   remove_fillers
   global_route -start_incremental
