@@ -45,8 +45,8 @@ Clocks and resets
 - In scan shift both clocks run at 100 MHz.
 - Both resets may change at any time. The block samples each on its own clock, through the first stage of a reset
   synchronizer, so the clock must run while the reset is asserted, and a reset must stay low for at least three
-  cycles of its clock. At power-up ``cfg_rst_n`` must have seen three rising edges of ``cfg_clk`` before ``rst_n``
-  is released.
+  cycles of its clock. At power-up ``cfg_rst_n`` must have been sampled low at four rising edges of ``cfg_clk``
+  before ``rst_n`` is released.
 - After ``rst_n`` alone, the block takes and drops tones until one with ``tin_packet_start``, and takes and drops
   steering words until one with ``sld_first``. The constellation mapper and the weight engine need no reset of
   their own.
