@@ -124,3 +124,49 @@ Results
      - +11.3
      - +9.8
      - no overflow
+   * - detailed route (flow extraction, 25 ps hold uncertainty at the SRAM clock pins)
+     - +8.5
+     - -5.5
+     - 0 router violations, 0 antenna violations
+   * - final (flow extraction, sign-off constraints)
+     - +8.5
+     - -1.3
+     - rows filled, clock slew 49.3 ps at TT
+   * - ECO round
+     - +8.5
+     - -1.3
+     - no setup or electrical miss, layout kept
+   * - sign-off (its own extraction)
+     - +8.5
+     - +0.3
+     - every check passes; IR VDD 2.25%, VSS 2.50%; port registers within 40.1 ps
+
+The flow's hold figure after routing keeps 25 ps of hold uncertainty at the SRAM clock pins, so its -5.5 ps is at
+``u_stbc.u_stream0_ram.u_ram/wd_in[37]`` against that margin. With the sign-off constraints, the flow's extraction
+left one endpoint at -1.3 ps at FF (``tin_valid`` to ``u_tone_in.packet_seen_reg``). The ECO round's routed repair,
+which would have buffered it, stopped::
+
+  [ERROR RSZ-0074] Failed to build tree from global routes for pin 'load_slew651/Y' and net 'net645' at grid
+  (134235, 209475): found route to 1 pins, expected 15
+
+so the round now starts a routed repair only for electrical misses and leaves hold to sign-off. The signoff
+command's own extraction puts that path at +12.1 ps at SS and its worst hold at +0.3 ps at FF, on a scan path::
+
+  hold/func/FF: 0.000294 ns (at least 0), u_steer.incoming_data[119]_reg/QN to tout_data[56]_reg/SI
+  setup/func/SS: 0.008505 ns (at least 0), u_pipe.lane[1].u_lane.digit[0].imag_first[17]_reg/QN to
+    u_pipe.lane[1].u_lane.real_carry[12]_reg/D
+  port_skew/func/SS/clk: 0.040083 ns (at most 0.05), tout_valid_reg/CLK at 0.389, mean 0.3489
+  drop/VDD: 2.2516 % (at most 3), 14.2 mV at u_steer.gen_row[3].u_ram.u_ram (149.57, 182.304)
+  drop/VSS: 2.5043 % (at most 3), 15.8 mV at u_steer.gen_row[3].u_ram.u_ram (149.57, 182.304)
+  slew/func/SS: 0 pins over; worst _52523_/B1 0.2931 ns (at most 0.32)
+
+The first whole run (``--record``) failed only on the pending rows of the first pass, under which nothing failed
+any more: slack, clocks, electrical, ir and record. With those rows removed, a second whole run gave
+``SIGNOFF PASS smap: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``, with the record check
+comparing 20 figures against ``runs/signoff.csv``. The project's own checks (``checks/run_all.sh``) passed 6 of 6: floorplan, X, reset
+synchronizer, scan flush of 16 chains, stage slack (multiply 8.5, add 15.5, rotate 74.2, round 52.5 ps) and SLVT
+share (4.2%).
+
+The stages from synthesis to global route of this layout ran at 4 threads in side builds, and their databases were
+taken over for detailed routing and the later stages at 8 threads. A clean ``make`` runs every stage at 8 threads,
+which was not done in this pass.

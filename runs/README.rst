@@ -168,3 +168,23 @@ macros. The record column names the file in this folder that tells the story of 
      -
      - 117 port registers moved
      - ``07_second_pass.rst``
+   * - second pass, detailed route
+     - 5
+     - detailed route
+     - +8.5
+     - 0.0
+     - -5.5 (with the SRAM margin)
+     - 0
+     - 0
+     - 55,842 signal nets
+     - ``07_second_pass.rst``
+   * - second sign-off, release layout 7_eco
+     - 5
+     - GDS, whole sign-off
+     - +8.5
+     - 0.0
+     - +0.3
+     - 0
+     - 0
+     - cell area 7,776 um2
+     - ``07_second_pass.rst``

@@ -3,51 +3,53 @@
 Wellspring-SMAP is the transmit spatial mapper of the 160 MHz radio in a Wi-Fi access point baseband. It takes
 four space-time-stream tones per transfer, optionally Alamouti-encodes them (STBC), multiplies each tone by the 4x4
 steering matrix of its 16-tone group, rotates each transmit chain by its cyclic shift (CSD) and hands four
-transmit-chain tones to the IFFTs. It is one hard block, `smap`, in ASAP7 at 1.0 GHz, with 48,515 synthesized cells
+transmit-chain tones to the IFFTs. It is one hard block, `smap`, in ASAP7 at 1.0 GHz, with 48,831 synthesized cells
 (`LANES` = 5) and six SRAM macros, two `fakeram7_2048x39` for the STBC buffer and four `fakeram_256x128` for the
 steering store.
 
 ![Layout of smap](doc/layout.png)
 
-The picture shows the routed database (`6_final.def`), drawn by `flow/scripts/picture.py`: STBC macros in the
-west column, steering macros along the north edge, the tone pipeline in the centre.
+The picture shows the release layout (`7_eco.def`), drawn by `flow/scripts/picture.py`: STBC macros in the west
+column, steering macros along the north edge, the tone pipeline in the centre.
 
 The RTL is frozen at `LANES` = 5 with a latency of 10 cycles, equal in every mode, and the outline is fixed at a
-die of 166.752 x 233.453 um (core 158.112 x 221.400 um). The block is routed to GDS with no routing violation, and
-every sign-off check group has been run on it, but it is **not signed off**: setup (-3.0 ps), hold (-3.1 ps), slew
-on the `scan_mode` net, port register skew and the VSS drop still miss, and no single whole `signoff run` has been
-made. What is closed and what is open is listed under Open items.
+die of 166.752 x 233.453 um (core 158.112 x 221.400 um). The block is routed to GDS with no routing violation, and a
+whole `signoff run signoff/smap.toml` on the release layout gave `SIGNOFF PASS smap: 29 passed; not applicable: frozen,
+antenna, rebuilt, levels, faults`. The project's own checks pass. The layout was built stage by stage with `make`, but
+no single `make signoff` from a clean checkout has been run yet (see Open items). The
+SRAMs have typical-only timing views and no layout, so every figure that rests on them is an estimate (see Open
+items).
 
 ## Targets and results
 
-Each figure names the run that gave it. "Placed" is `build/smap/place.odb`, "routed" is `build/smap/6_final.odb`
-with the signoff command's own extraction (`runs/06_first_signoff.rst`), both at `LANES` = 5; "CI" is `make ci` in a
-fresh clone.
+Each figure names the run that gave it. "Sign-off" is the whole `signoff run signoff/smap.toml --record` on the
+release layout `build/smap/7_eco` (`runs/07_second_pass.rst`, figures in `runs/signoff.csv`), "own checks" is
+`checks/run_all.sh` on the same build, and "CI" is `make ci` in a fresh clone. All at `LANES` = 5.
 
 | Target (specification) | Required | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz, setup slack >= 0 | -3.0 ps on one endpoint (+1.3 ps placed) | routed, signoff slack |
-| Hold at FF | >= 0 | -3.1 ps on 12 SRAM write-data pins | routed, signoff slack |
-| Configuration clock | 200 MHz, asynchronous | 5.0 ns in the SDC, every crossing bounded by 1.0 ns | routed, signoff sdc, constrained, exceptions, crossings pass |
-| Uncertainty | 30 ps setup, 8 ps hold | as required in the SDC | routed, signoff sdc pass |
-| Port budgets | tin 450, tout 650, sld 550, reg 2000 ps | as required, through `at_mean_arrival`; port register skew 61.9 ps against 50 ps | routed, signoff sdc pass, clocks fail |
-| Modes | func, shift at 100 MHz | both timed at SS, TT and FF | routed, signoff slack |
-| Full scan | 16 chains, no clock mixing | 11 chains on clk (431 to 438 flops), 5 on cfg_clk (377 to 378) | scan flush on the final netlist: pass |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz, setup slack >= 0 | +8.5 ps (func), +714.6 ps (shift) | sign-off, slack |
+| Hold at SS, TT and FF | >= 0 | +0.3 ps at FF, +12.1 ps at SS, +5.0 ps at TT, in both modes | sign-off, slack |
+| Configuration clock | 200 MHz, asynchronous | 5.0 ns in the SDC, every crossing bounded by 1.0 ns | sign-off, sdc, constrained, exceptions, crossings |
+| Uncertainty | 30 ps setup, 8 ps hold | as required in the SDC | sign-off, sdc |
+| Port budgets | tin 450, tout 650, sld 550, reg 2000 ps | as required, through `at_mean_arrival`; port registers within 40.1 ps of their mean at SS (limit 50) | sign-off, sdc, clocks |
+| Modes | func, shift at 100 MHz | both timed at SS, TT and FF | sign-off, slack |
+| Full scan | 16 chains, no clock mixing | 11 chains on clk (434 to 438 flops), 5 on cfg_clk (375 to 379) | own checks, scan flush on `7_eco.v` |
 | Clock gating | throughout | 110 clock gates | synthesis |
-| SLVT share | at most 32% of cells | 4.2% | routed, `checks/vt_mix.tcl` |
-| Starting utilization | 54% | 53.95% at floorplan, 56.1% placed | placed |
+| SLVT share | at most 32% of cells | 4.2% | own checks, `checks/vt_mix.tcl` |
+| Starting utilization | 54% | 54.02% at floorplan, 56.3% placed | floorplan check |
 | Outline | aspect 1.4 | die 1.4000, core 1.4003 | floorplan check |
-| Clock slew | at most 60 ps at TT | 53.6 ps worst | routed, flow check; signoff clocks slew items pass |
-| Static IR drop | at most 3% per rail | VDD 2.98%, VSS 4.39%, at 70.1 mW (estimate: SRAM power from the specification's figures) | routed, signoff ir |
-| Per-stage setup slack | 0 to 150 ps after routing | multiply -3.0, add 2.8, rotate 74.6, round 29.8 ps | routed, `checks/stage_slack.tcl` |
-| Latency | at most 13 cycles, equal in every mode | 10 in each of the 12 bench runs | CI, bench, goals |
-| Throughput | at least 151 Mtones/s | 249.2 Mtones/s | CI, `test=workload` |
-| Size | about 50,000 cells | 48,515 synthesized | synthesis |
-| Coverage | 90% of lines and branches | 99.8% of lines, 98.4% of branches | CI |
-| Mutants | 85% and 70% caught | 30 of 30 and 20 of 20 | CI |
-| Gate-level simulation | every run on both netlists | 24 of 24 | routed, signoff gatesim |
-| Equivalence | final netlist equal to the synthesized one and the RTL | pass (6 of 21,035 rtl points by random cycles) | routed, signoff equiv, rtl |
-| DRC, LVS, routing, antenna | clean | pass (DRC on 82 of 408 windows, SRAMs as black boxes) | routed, signoff decks and layout |
+| Clock slew | at most 60 ps at TT | 44.1 ps worst | sign-off, clocks |
+| Static IR drop | at most 3% per rail | VDD 2.25% (14.2 mV), VSS 2.50% (15.8 mV), at 70.1 mW (estimate: SRAM power from the specification's figures) | sign-off, ir |
+| Per-stage setup slack | 0 to 150 ps after routing | multiply 8.5, add 15.5, rotate 74.2, round 52.5 ps | own checks, `checks/stage_slack.tcl` |
+| Latency | at most 13 cycles, equal in every mode | 10 in each of the 12 bench runs | sign-off, bench, goals |
+| Throughput | at least 151 Mtones/s | 249.2 Mtones/s | sign-off, `test=workload` |
+| Size | about 50,000 cells | 48,831 synthesized (44,830 without buffers and ties) | sign-off, size |
+| Coverage | 90% of lines and branches | 99.8% of lines, 98.4% of branches | sign-off, coverage |
+| Mutants | 85% and 70% caught | 30 of 30 and 20 of 20 | sign-off, mutants |
+| Gate-level simulation | every run on both netlists | 24 of 24 | sign-off, gatesim |
+| Equivalence | final netlist equal to the synthesized one and the RTL | pass (6 of 6,759 registers by 64 random runs) | sign-off, equiv, rtl |
+| DRC, LVS, routing | clean | pass (258 rules, SRAMs as black boxes); the kit has no antenna rules, so antenna is not applicable | sign-off, drc, lvs, routing |
 
 ## Documents
 
@@ -113,31 +115,31 @@ Each of these was seen failing once on a bad input, which it can plant itself:
 ## Open items
 
 The RTL is frozen (`LANES` = 5, latency 10 cycles, outline above). Later RTL changes need a reason from a report, a
-review or a failing test.
+review or a failing test. The changes after freeze, with their reasons, are the load protection, first-word marker,
+synchronous reset assertion and drop of a cut packet after a core reset from a second review of the plan
+(`doc/design_review.rst`, C1 to C5).
 
-Closed on the routed block, with the run in `runs/06_first_signoff.rst`: size, structure, crossings, equiv, rtl,
-gatesim, placement, macros, grid, antenna, routing, DRC, LVS, corners, parasitics, sdc, constrained, exceptions and
-power, and in CI lock, design, bench, coverage, mutants and goals. The project's own floorplan, X, scan flush and
-SLVT checks pass.
+`signoff/pending` is empty: no check fails on the release layout. The record is `runs/07_second_pass.rst`, and the
+hand-off views (`make handoff`) were written from the same layout, Liberty at SS and FF in sessions of their own.
 
-Open, each listed with its figure in `signoff/pending`:
-
-- setup -3.0 ps on one multiply-stage endpoint and hold -3.1 ps on 12 SRAM write-data pins, for the scripted ECO
-  stage (`make eco`), which has not been run yet;
-- slew on the `scan_mode` net, which reaches all 110 clock gates without a buffer tree;
-- port register skew of 61.9 ps against 50 ps on three load-port registers;
-- the VSS drop of 4.39% at the centre of the lanes (VDD 2.98%);
-- the multiply stage's slack, 3 ps under the window of 0 to 150 ps, with the setup miss above;
-- the record of the main figures (`runs/signoff.csv`), which the first whole run writes.
+Not yet done: a single `make signoff` from a clean checkout, which takes about three hours on this machine. The
+release layout was built with the same scripts, but its stages up to global route ran in side builds and were taken
+over (below).
 
 Weaknesses known to us:
 
 - The SRAMs have only a typical Liberty view and no layout, so timing through them, their power and the drop are
   estimates, and DRC and LVS take them as black boxes.
-- The flow adds 4,975 hold buffers after the tree, mostly at the SRAM inputs and on scan shift paths.
+- Hold at FF is met by 0.3 ps (a scan path into the output register) and setup at SS by 8.5 ps. The flow repairs hold
+  with a 10 ps margin and the SRAM pins with 17 ps more, but the ECO stage has no working routed repair: on this
+  layout it stopped with RSZ-0074, so a hold miss found after routing would stay for sign-off.
+- The stages of the release layout from synthesis to global route ran at 4 threads in side builds beside another
+  run, and their databases were taken over for detailed routing and the later stages at 8 threads. `make` at the
+  default `THREADS` = 8 runs them all at 8 and may give slightly different figures.
+- The flow adds about 5,000 hold buffers after the tree, mostly at the SRAM inputs and on scan shift paths.
 - The bench simulates only the RTL's default `LANES`; the pipeline was unit-tested at 3 to 6 lanes, the whole block
   only at 5. The bench keeps `clk` and `cfg_clk` at a fixed ratio and phase, and does not force the steering skid
-  buffer full.
+  buffer full. An apply armed in the same cycle as a packet start is not tested.
 - The carry-save tree code of `smap_lane` and `smap_adder` is written out twice.
 - The locked limits give `cells = 100000` where the specification plans about 50,000; the size check is therefore
-  looser than the specification, and the 48,515 synthesized cells meet both.
+  looser than the specification, and the 48,831 synthesized cells meet both.
