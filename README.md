@@ -16,9 +16,8 @@ The RTL is frozen at `LANES` = 5 with a latency of 10 cycles, equal in every mod
 die of 166.752 x 233.453 um (core 158.112 x 221.400 um). The block is routed to GDS with no routing violation, and a
 whole `signoff run signoff/smap.toml` on the release layout gave `SIGNOFF PASS smap: 29 passed; not applicable: frozen,
 antenna, rebuilt, levels, faults`. The project's own checks pass. The layout was built stage by stage with `make`, but
-no single `make signoff` from a clean checkout has been run yet (see Open items). The
-SRAMs have typical-only timing views and no layout, so every figure that rests on them is an estimate (see Open
-items).
+no single `make signoff` from a clean checkout has been run yet. The SRAMs have typical-only timing views and no
+layout, so every figure that rests on them is an estimate. Both points are under Open items.
 
 ## Targets and results
 
