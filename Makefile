@@ -4,7 +4,7 @@ export BUILD_DIR ?= build/smap
 OPENROAD = openroad -no_init -no_splash -exit -threads $(THREADS)
 YOSYS = yosys
 
-.PHONY: all synth floorplan pdn scan place ci-flow check-floorplan run signoff ci clean FORCE
+.PHONY: all synth floorplan pdn scan place ci-flow check-floorplan run views signoff ci clean FORCE
 .SECONDEXPANSION:
 
 all: place
@@ -90,6 +90,14 @@ run:
 # LATER STAGES
 include flow/closure.mk
 
+# HAND-OFF VIEWS
+# The LEF, both Liberty files and the SDC of each mode are committed in views/, and sign-off holds them to the
+# ones that make handoff rebuilds. The GDS, netlist and SPEF stay in the build.
+VIEW_FILES = $(DESIGN_NAME).lef $(DESIGN_NAME)_ss.lib $(DESIGN_NAME)_ff.lib $(DESIGN_NAME)_func.sdc $(DESIGN_NAME)_shift.sdc
+views: handoff
+	@mkdir -p views
+	cp $(addprefix $(HANDOFF_DIR)/,$(VIEW_FILES)) views/
+
 # SIGN-OFF
 # The whole sign-off: every stage to GDS and the hand-off views, the signoff command, then the project's own checks.
 signoff: final eco handoff
@@ -99,7 +107,9 @@ signoff: final eco handoff
 
 # CONTINUOUS INTEGRATION
 # Function checks on the sources, the flow through global placement with its own stops, the early sign-off on the
-# placed database, the floorplan check, and the model's self-test. Each step counts as one test.
+# placed database, the floorplan check, and the model's self-test. Each step counts as one test. The goals hold
+# the bench's latency and the die area, so the function checks run with the placement check on the database that
+# global placement legalizes.
 CI_DIR = build/ci
 ci:
 	@mkdir -p $(CI_DIR)
@@ -109,10 +119,11 @@ ci:
 	step model python3 model/test_smap_model.py; \
 	step csd_table sh -c 'python3 model/gen_csd_table.py && git diff --exit-code rtl/smap_csd_table.v'; \
 	step vectors sh -c 'python3 tests/gen_cases.py && git diff --exit-code tests/cases'; \
-	step signoff_function signoff run signoff/smap.toml --only lock,design,bench,mutants,coverage,goals --out $(CI_DIR)/function; \
 	step xprop checks/xprop.sh $(CI_DIR)/xprop; \
 	step reset_sync checks/reset_sync.sh; \
 	step flow $(MAKE) --no-print-directory ci-flow THREADS=$(THREADS); \
+	step signoff_function signoff run signoff/smap.toml --only lock,design,bench,mutants,coverage,placement,goals \
+	  -D stage=global_place --out $(CI_DIR)/function; \
 	step signoff_early signoff run signoff/smap.toml --early $(BUILD_DIR)/global_place.odb --out $(CI_DIR)/early; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0

@@ -68,7 +68,8 @@ SLEW_INPUTS = flow/scripts/clock_slew.tcl flow/scripts/corner.tcl flow/scripts/e
 $(BUILD_DIR)/5_cts.odb: $(BUILD_DIR)/cts.hash
 	$(call run_stage,cts,$(OPENROAD) flow/scripts/cts.tcl)
 
-$(BUILD_DIR)/6_route.odb: $(BUILD_DIR)/route.hash $(BUILD_DIR)/reports/clock_slew_5_cts.pass
+# The clock slew check must pass before routing, but a check that runs again in a new checkout does not route again.
+$(BUILD_DIR)/6_route.odb: $(BUILD_DIR)/route.hash | $(BUILD_DIR)/reports/clock_slew_5_cts.pass
 	$(call run_stage,route,$(OPENROAD) flow/scripts/route.tcl)
 
 $(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/final.hash
