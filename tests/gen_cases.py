@@ -18,7 +18,9 @@ OP = {
     "LOAD": 0x0A, "WAIT_LOAD": 0x0B, "CORE_ASSERT": 0x0C, "CORE_RELEASE": 0x0D, "CFG_ASSERT": 0x0E,
     "CFG_RELEASE": 0x0F, "REG_WRITE_RESET": 0x10, "STROBE": 0x11, "WAIT_OUT_TONES": 0x12,
     "EXPECT_SLD_IDLE": 0x13, "EXPECT_TIN_IDLE": 0x14, "EXPECT_OUT_BUSY": 0x15, "EXPECT_IN_BUSY": 0x16,
-    "WAIT_SLD_TAKEN": 0x17, "EXPECT_LOAD_BUSY": 0x18, "RELEASE_STROBE": 0x19, "END": 0x1F,
+    "WAIT_SLD_TAKEN": 0x17, "EXPECT_LOAD_BUSY": 0x18, "RELEASE_STROBE": 0x19, "CFG_CLOCK": 0x1A,
+    "EXPECT_PHASES": 0x1B, "APPLY_TIMED": 0x1C, "APPLY_AT": 0x1D, "STATUS_RACE": 0x1E, "END": 0x1F,
+    "SKID_MARK": 0x20, "EXPECT_SKID": 0x21, "EXPECT_FIRST": 0x22, "EXPECT_FLOW": 0x23,
 }
 MAGIC = 0x534D4150
 NO_ALT = 0xFFFFFFFF
@@ -28,8 +30,29 @@ FLAG_GAPS = 1 << 1
 FLAG_PERIODIC = 1 << 2
 FLAG_HOLD = 1 << 3
 
-# CORE_ASSERT option: both ports idle, so the readies must hold until the ready reset
+# CORE_ASSERT options: both ports idle, so the readies must hold until the ready reset; return at once
 PORTS_IDLE = 1
+IN_BACKGROUND = 2
+
+# LOAD option: the job waits for the edge that an APPLY_AT plans
+LOAD_HELD = 2
+
+# APPLY_AT: no packet, no steering job, and a steering word taken only once the port reopens
+NO_PACKET = 0xFF
+NO_JOB = 0x80
+AFTER_CLOSE = 0x7FFF
+
+# A full set of 512 steering words loads in at most 768 cycles while tones run at full rate.
+LOAD_CYCLES_PER_512 = 768
+
+# packet modes, for the latency lines
+MODES = {"direct": 0, "stbc": 1, "mu": 2, "expansion": 3}
+
+# Reset edges, counted from the first edge that samples the reset high: a steering word is first taken at the
+# fifth, a tone after an apply in flight at the sixth, and a register access at the fourth.
+FIRST_WORD_EDGE = 5
+FIRST_TONE_EDGE = 6
+FIRST_ACCESS_EDGE = 4
 
 # Strobe margins in core cycles: STBC leaves time for the buffer write and the read register.
 DIRECT_DELAY, DIRECT_MARGIN = 1, 0
@@ -152,7 +175,7 @@ class Case:
                 result.append((row, group, self.coeffs(kind)))
         return result
 
-    def load(self, words, gaps=False, first=True, last=True, model=True):
+    def load(self, words, gaps=False, first=True, last=True, model=True, held=False):
         """Queues one load job; first and last mark its first and last words."""
         start = len(self.sld)
         for position, (row, group, coeffs) in enumerate(words):
@@ -162,7 +185,7 @@ class Case:
             if model:
                 self.model.load(row, group, data, first=is_first, last=is_last)
             self.sld.append(data | group << 128 | row << 135 | int(is_last) << 137 | int(is_first) << 138)
-        self.cmd("LOAD", int(gaps), start, len(words))
+        self.cmd("LOAD", int(gaps) | (LOAD_HELD if held else 0), start, len(words))
         return start
 
     def model_load(self, words, first=True, last=True):
@@ -193,7 +216,8 @@ class Case:
         self.next_packet += 1
         return pid
 
-    def define(self, pid, symbols, flags=0, settings=None, alternative=None, pace=0, period=0, offset=0):
+    def define(self, pid, symbols, flags=0, settings=None, alternative=None, pace=0, period=0, offset=0,
+               mode=None):
         if settings is None:
             output = self.model.send_packet(symbols)
             settings = self.model.active
@@ -226,9 +250,12 @@ class Case:
         if alternative is not None:
             assert alternative.stbc == stbc
             exp_alt = expected(sm.process_packet(symbols, alternative, self.model.store))
+        if mode is None:
+            mode = "stbc" if stbc else "direct"
+        assert (mode == "stbc") == stbc
         fields = [tin_first, len(self.tin) - tin_first, exp_first, exp_alt, len(output), self.symbols,
                   len(symbols), flags, pace, period, offset,
-                  STBC_DELAY if stbc else DIRECT_DELAY, STBC_MARGIN if stbc else DIRECT_MARGIN]
+                  STBC_DELAY if stbc else DIRECT_DELAY, STBC_MARGIN if stbc else DIRECT_MARGIN, MODES[mode]]
         self.packets[pid] = fields
         self.symbols += len(symbols)
         return pid
@@ -240,6 +267,22 @@ class Case:
 
     def first_symbol(self, pid):
         return self.packets[pid][5]
+
+    def timed_apply(self, clear=False, discard=False):
+        """An apply with nothing to hold it off, whose APPLY_BUSY the bench checks read by read."""
+        control = sm.CONTROL_APPLY
+        control |= sm.CONTROL_CLEAR_STICKY if clear else 0
+        control |= sm.CONTROL_DISCARD_LOAD if discard else 0
+        self.cmd("APPLY_TIMED", 0, control)
+        self.model.apply(clear_sticky=clear, discard_load=discard)
+
+    def apply_at(self, control, pid=None, tone_offset=0, word_offset=None, word_edge=AFTER_CLOSE):
+        """An apply whose arm edge the bench predicts, with a packet start and a held steering job placed
+        around it."""
+        a = NO_PACKET if pid is None else pid
+        a |= (tone_offset & 0xFF) << 8
+        a |= (NO_JOB if word_offset is None else word_offset & 0xFF) << 16
+        self.cmd("APPLY_AT", a, control, word_edge & 0xFFFF)
 
     def finish(self, mask=STATUS_SETTLED, workload=False):
         self.status(mask)
@@ -427,7 +470,7 @@ def case_mu():
     packet_a.ru_map[66] = 0x02C
     c.stage(packet_a)
     c.apply()
-    pa = c.packet(c.make_symbols([tones] * 4, ru_blocks(tones, mu_rus)))
+    pa = c.packet(c.make_symbols([tones] * 4, ru_blocks(tones, mu_rus)), mode="mu")
 
     c.cmd("WAIT_IN_SYM", c.first_symbol(pa) + 1)
     c.load(c.words(groups))
@@ -441,7 +484,7 @@ def case_mu():
     c.stage(packet_b)
     c.apply()
     c.cmd("EXPECT_OUT_BUSY", pa)
-    pb = c.packet(c.make_symbols([tones] * 3, ru_blocks(tones, [67, 68, 69])))
+    pb = c.packet(c.make_symbols([tones] * 3, ru_blocks(tones, [67, 68, 69])), mode="mu")
 
     c.cmd("WAIT_IN_SYM", c.first_symbol(pb) + 1)
     c.load(c.words(groups))
@@ -450,7 +493,30 @@ def case_mu():
     packet_c = settings(rng, 1, rus=[65, 70])
     c.stage(packet_c)
     c.apply()
-    c.packet(c.make_symbols([tones] * 2, ru_blocks(tones, [65, 70])))
+    pc = c.packet(c.make_symbols([tones] * 2, ru_blocks(tones, [65, 70])), mode="mu")
+
+    # spatial expansion: one stream reaches all four chains through an expansion set loaded like any other
+    c.cmd("WAIT_IN_SYM", c.first_symbol(pc) + 1)
+    half = 1 << (sm.COEFF_FRACTION - 1)
+    expansion = [(row, group, [(half, 0), (0, 0), (0, 0), (0, 0)]) for group in sorted(groups) for row in range(4)]
+    c.load(expansion)
+    c.cmd("WAIT_LOAD")
+    packet_d = settings(rng, 0)
+    for ru in (20, 21):
+        packet_d.ru_map[ru] = 0x004
+    c.stage(packet_d)
+    c.apply()
+    pd = c.packet(c.make_symbols([tones] * 2, ru_blocks(tones, [20, 21])), mode="expansion")
+
+    # then direct, and MU again
+    c.cmd("WAIT_IN_SYM", c.first_symbol(pd) + 1)
+    c.stage(settings(rng, 1))
+    c.apply()
+    pe = c.packet(c.make_symbols([tones] * 2, ru_blocks(tones, [8, 9])))
+    c.cmd("WAIT_IN_SYM", c.first_symbol(pe) + 1)
+    c.stage(packet_a)
+    c.apply()
+    c.packet(c.make_symbols([tones] * 2, ru_blocks(tones, mu_rus)), mode="mu")
     c.finish()
     return c
 
@@ -487,6 +553,7 @@ def case_mode_switch():
 def case_regs_core_reset():
     c = Case("regs_core_reset", 707)
     rng = c.rng
+    c.cmd("CFG_CLOCK", SWEEP_CFG_PERIOD_PS)
     c.start(core=False)
 
     # reset values with the core held in reset
@@ -564,9 +631,79 @@ def case_regs_core_reset():
     c.read(sm.SHIFT, 0)
     c.read(sm.RU_MAP_BASE, sm.RU_MAP_RESET)
     c.read(sm.RU_MAP_BASE + 73, sm.RU_MAP_RESET)
-    c.packet(c.make_symbols([tones], rus))
+    last = c.packet(c.make_symbols([tones], rus))
+    c.cmd("WAIT_PKT_OUT", last)
+    phase_sweep(c)
+    c.cmd("EXPECT_PHASES")
     c.finish()
     return c
+
+
+# The cfg_clk period of the sweep is 6 ps over five core periods, so the cfg_clk edges pass through the whole
+# core period once every 167 cfg_clk cycles.
+SWEEP_CFG_PERIOD_PS = 5006
+
+
+def phase_sweep(c):
+    """Applies, status reads, steering loads and each reset alone, while the clock phase drifts."""
+    rng = c.rng
+    tones = list(range(16, 48))
+    groups = sorted(groups_of(tones))
+    rus_list = [33, 34]
+    rus = ru_blocks(tones, rus_list)
+
+    # Each reset's edges are placed once in every twentieth of its clock period.
+    core_phases = [25 + 50 * n for n in range(20)]
+    cfg_phases = [25 + 50 * n for n in range(20)]
+    rng.shuffle(core_phases)
+    rng.shuffle(cfg_phases)
+
+    # both sets hold the groups
+    for _ in range(2):
+        target = c.model.load_set()
+        c.load(c.words(groups))
+        c.cmd("WAIT_LOAD")
+        c.stage(settings(rng, target, rus=rus_list))
+        c.timed_apply()
+        pid = c.packet(c.make_symbols([tones] * 2, rus))
+        c.cmd("WAIT_PKT_OUT", pid)
+
+    for i in range(20):
+        running = c.packet(c.make_symbols([tones] * 3, rus), flags=FLAG_GAPS)
+        c.cmd("WAIT_OUT_TONES", running, 4)
+        target = c.model.load_set()
+        assert target is not None and not c.model.set_complete[target]
+
+        # the configuration reset alone, while tones and a steering load flow
+        if i % 2:
+            start = c.load(c.words(groups), gaps=True)
+            c.cmd("WAIT_SLD_TAKEN", start + 1)
+            c.cmd("CFG_ASSERT", cfg_phases[i - 1])
+            c.model.cfg_reset()
+            c.cmd("CFG_RELEASE", cfg_phases[i])
+            c.read(sm.MODE, 0)
+        else:
+            c.load(c.words(groups))
+        c.cmd("WAIT_LOAD")
+        c.status()
+
+        # three applies, of which the last one's values stand
+        for _ in range(3):
+            c.stage(settings(rng, target, rus=rus_list))
+            c.timed_apply()
+            c.status()
+
+        # the core reset alone, in the next packet
+        if i % 2 == 0:
+            victim = c.packet(c.make_symbols([tones] * 3, rus))
+            c.cmd("WAIT_OUT_TONES", victim, 6)
+            c.cmd("CORE_ASSERT", core_phases[i])
+            c.model.core_reset()
+            c.read(sm.SHIFT)
+            c.cmd("CORE_RELEASE", core_phases[i + 1])
+            c.stage(settings(rng, 0, rus=rus_list))
+            c.timed_apply()
+            c.status()
 
 
 def case_cfg_reset():
@@ -617,8 +754,29 @@ def case_cfg_reset():
         running = c.packet(c.make_symbols([tones] * 2, rus), flags=FLAG_GAPS)
         c.cmd("WAIT_IN_SYM", c.first_symbol(running))
 
-    # Set 0 keeps its complete bit only where an ambiguous packet ran on the old settings.
-    c.finish(mask=STATUS_SETTLED & ~sm.STATUS_SET0_COMPLETE)
+    c.cmd("WAIT_PKT_OUT", running)
+
+    # cfg_rst_n alone while tones, a steering load and register accesses flow
+    # Set 0 keeps its complete bit only where an ambiguous packet ran on the old settings, so the load set is
+    # discarded first. The core goes on taking tones and words, the staging write is lost with the reset, and the
+    # next access, presented at once, is taken at the fourth edge after the release.
+    c.apply(discard=True)
+    target = c.model.load_set()
+    running = c.packet(c.make_symbols([tones] * 3, rus), flags=FLAG_GAPS)
+    c.cmd("WAIT_OUT_TONES", running, 6)
+    start = c.load(c.words(groups), gaps=True)
+    c.cmd("WAIT_SLD_TAKEN", start + 4)
+    c.cmd("REG_WRITE_RESET", sm.SHIFT, rng.getrandbits(32), 1 | 600 << 8 | 4 << 24)
+    c.model.cfg_reset()
+    c.read(sm.SHIFT, 0)
+    c.cmd("EXPECT_FIRST", 0, 0, FIRST_ACCESS_EDGE)
+    c.cmd("EXPECT_FLOW", 1)
+    c.cmd("WAIT_LOAD")
+    c.status(STATUS_SETTLED & ~sm.STATUS_SET0_COMPLETE)
+    c.stage(settings(rng, target, rus=rus_list))
+    c.apply()
+    c.packet(c.make_symbols([tones] * 2, rus))
+    c.finish()
     return c
 
 
@@ -700,9 +858,115 @@ def case_apply_race():
     # set 0 is then applied with the words of its complete load, and the waiting job goes to set 1
     c.stage(settings(rng, 0, rus=rus_list))
     c.apply()
-    c.packet(c.make_symbols([tones] * 2, rus))
+    last = c.packet(c.make_symbols([tones] * 2, rus))
     c.cmd("WAIT_LOAD")
     c.model_load(waiting, last=False)
+    c.cmd("WAIT_PKT_OUT", last)
+
+    # an apply armed from three edges before to three edges after the edge that takes a packet start
+    # An apply armed at or before that edge carries the packet, a later one waits for the next packet. A staging
+    # write while the apply is in flight reaches neither.
+    for offset in range(-3, 4):
+        chosen = settings(rng, rng.randrange(2), stbc=offset in (-3, 0, 2), rus=rus_list)
+        c.stage(chosen)
+        pid = c.reserve()
+        c.apply_at(sm.CONTROL_APPLY, pid=pid, tone_offset=offset)
+        symbols = c.make_symbols([tones] * 2, rus)
+        if offset >= 0:
+            c.model.apply()
+            c.define(pid, symbols, flags=FLAG_HOLD)
+        else:
+            c.define(pid, symbols, flags=FLAG_HOLD)
+            c.model.apply()
+        c.write(sm.SHIFT, rng.getrandbits(32))
+        c.read(sm.STATUS, sm.STATUS_APPLY_BUSY, sm.STATUS_APPLY_BUSY)
+        c.cmd("RELEASE_STROBE", pid)
+        c.poll(sm.STATUS, 0, 0x3)
+        after = c.packet(c.make_symbols([tones] * 2, rus))
+        c.cmd("WAIT_PKT_OUT", after)
+
+    # a second apply written while the first is in flight, with a packet start taken one edge after the first is
+    # armed. The second waits in the queue for the first's acknowledge to fall, and then for the packet start to
+    # leave the entry register, and carries the staging write made between the two.
+    first = settings(rng, c.model.active.steer_set, rus=rus_list)
+    c.stage(first)
+    pid = c.reserve()
+    c.apply_at(sm.CONTROL_APPLY, pid=pid, tone_offset=1)
+    c.model.apply()
+    c.define(pid, c.make_symbols([tones] * 2, rus), flags=FLAG_HOLD)
+    c.write(sm.SHIFT, rng.getrandbits(32))
+    c.cmd("REG_WRITE", sm.CONTROL, sm.CONTROL_APPLY)
+    c.read(sm.STATUS, sm.STATUS_APPLY_BUSY | sm.STATUS_APPLY_QUEUED, sm.STATUS_APPLY_BUSY)
+    c.cmd("WAIT_CLK", 60)
+    c.read(sm.STATUS, sm.STATUS_APPLY_BUSY, sm.STATUS_APPLY_BUSY | sm.STATUS_APPLY_QUEUED)
+    c.cmd("RELEASE_STROBE", pid)
+    c.poll(sm.STATUS, 0, 0x3)
+    c.model.apply()
+    after = c.packet(c.make_symbols([tones] * 2, rus))
+    c.cmd("WAIT_PKT_OUT", after)
+
+    # a steering word taken around the edge that arms its set
+    # A word taken at or before that edge is written into the set that the apply arms. The port is then closed
+    # until a packet start has made that set active, and the word goes to the set left behind.
+    for offset in (-1, 0, 1):
+        target = c.model.load_set()
+        assert target is not None and not c.model.set_complete[target]
+        row, group = rng.randrange(4), group_of(rng.choice(tones))
+        word = [(row, group, c.coeffs("strong"))]
+        c.load(word, model=False, held=True)
+        c.stage(settings(rng, target, rus=rus_list))
+        if offset <= 0:
+            c.apply_at(sm.CONTROL_APPLY, word_offset=offset, word_edge=offset)
+            c.model_load(word)
+            c.model.apply()
+        else:
+            c.apply_at(sm.CONTROL_APPLY, word_offset=offset)
+            c.model.apply()
+        c.poll(sm.STATUS, 0, 0x3)
+        pid = c.packet(c.make_symbols([tones] * 2, rus))
+        c.cmd("WAIT_LOAD")
+        if offset > 0:
+            c.model_load(word)
+        c.cmd("WAIT_PKT_OUT", pid)
+        c.status()
+        c.apply(discard=True)
+        c.status()
+
+    # a steering load around the edge that arms a discard
+    # Words taken up to that edge are written but complete nothing, and the load must begin again with sld_first,
+    # so a last word taken after the edge is dropped. The port is closed for the edge after the discard, so a word
+    # planned there is taken one edge later and starts a new load.
+    for offset in (-1, 0, 1):
+        target = c.model.load_set()
+        assert target is not None and not c.model.set_complete[target]
+        first = [(rng.randrange(4), group_of(rng.choice(tones)), c.coeffs("strong"))]
+        final = [(rng.randrange(4), group_of(rng.choice(tones)), c.coeffs("strong"))]
+        c.load(first, last=False, model=False, held=True)
+        c.load(final, first=False, model=False)
+        control = sm.CONTROL_APPLY | sm.CONTROL_DISCARD_LOAD
+        if offset < 0:
+            c.apply_at(control, word_offset=offset, word_edge=offset)
+            c.model_load(first, last=False)
+            c.model_load(final, first=False)
+            c.model.apply(discard_load=True)
+        elif offset == 0:
+            c.apply_at(control, word_offset=offset, word_edge=offset)
+            c.model_load(first, last=False)
+            c.model.apply(discard_load=True)
+            c.model_load(final, first=False)
+        else:
+            c.apply_at(control, word_offset=offset, word_edge=offset + 1)
+            c.model.apply(discard_load=True)
+            c.model_load(first, last=False)
+            c.model_load(final, first=False)
+        c.cmd("WAIT_LOAD")
+        c.poll(sm.STATUS, 0, 0x3)
+        c.status()
+        c.stage(settings(rng, target, rus=rus_list))
+        c.apply()
+        pid = c.packet(c.make_symbols([tones] * 2, rus))
+        c.cmd("WAIT_PKT_OUT", pid)
+        c.status()
     c.finish()
     return c
 
@@ -812,7 +1076,50 @@ def case_core_reset():
     c.status()
     c.stage(settings(rng, 1, rus=rus_list))
     c.apply()
-    c.packet(c.make_symbols([tones] * 2, rus))
+    last = c.packet(c.make_symbols([tones] * 2, rus))
+    c.cmd("WAIT_PKT_OUT", last)
+
+    # rst_n alone while tones, a steering load and register accesses flow
+    # The load rewrites the load set's own words, so those taken before the reset change nothing, and its rest is
+    # dropped after it. An apply written during the reset is armed at the fourth edge after it, which also closes
+    # the load port for one edge, so the first tone and the first word are both taken at the sixth edge.
+    for in_flight, phases in ((True, (430, 270)), (False, (880, 60))):
+        target = c.model.load_set()
+        if c.model.set_complete[target]:
+            c.apply(discard=True)
+        same = [(row, group, c.model.store.coeffs(target, row, group))
+                for group in sorted(groups) for row in range(4) if c.model.store.written(target, row, group)]
+        victim = c.packet(c.make_symbols([tones] * 3, rus))
+        c.cmd("WAIT_OUT_TONES", victim, 12)
+        start = c.load(same + same, model=False)
+        c.cmd("WAIT_SLD_TAKEN", start + 6)
+        c.cmd("CORE_ASSERT", phases[0], IN_BACKGROUND)
+        c.model.core_reset()
+        c.read(sm.MODE)
+        c.write(sm.SHIFT, rng.getrandbits(32))
+        c.read(sm.SHIFT)
+        chosen = settings(rng, 0, rus=rus_list)
+        c.stage(chosen)
+        if in_flight:
+            c.apply(wait=False)
+        c.cmd("EXPECT_FLOW", 2)
+        following = c.reserve()
+        c.cmd("PACKET", following)
+        c.cmd("CORE_RELEASE", phases[1])
+        c.read(sm.MODE)
+        if in_flight:
+            c.poll(sm.STATUS, 0, 0x3)
+            c.model.apply()
+            c.cmd("WAIT_LOAD")
+            c.cmd("EXPECT_FIRST", FIRST_WORD_EDGE + 1, FIRST_TONE_EDGE, 0)
+        else:
+            c.cmd("WAIT_LOAD")
+            c.cmd("EXPECT_FIRST", FIRST_WORD_EDGE, 0, 0)
+            c.cmd("EXPECT_TIN_IDLE", 20)
+            c.timed_apply()
+        c.define(following, c.make_symbols([tones] * 2, rus))
+        c.cmd("WAIT_PKT_OUT", following)
+        c.status()
     c.finish()
     return c
 
@@ -941,7 +1248,40 @@ def case_steer_lock():
     c.status()
     c.stage(settings(rng, 0, rus=rus_list))
     c.apply()
-    c.packet(c.make_symbols([tones] * 2, rus))
+    last = c.packet(c.make_symbols([tones] * 2, rus))
+    c.cmd("WAIT_PKT_OUT", last)
+
+    # STATUS read in the cycle in which a packet start changes ACTIVE_SET
+    # The complete bit of the set left behind clears one core cycle later, so that read sees both sets complete.
+    # The strobe is placed so that the change falls two cycles before to two cycles after the sample of one read.
+    race_tones = tones[:8]
+
+    def complete_load_set():
+        target = c.model.load_set()
+        if c.model.set_complete[target]:
+            c.apply(discard=True)
+        c.load([(rng.randrange(4), group_of(rng.choice(race_tones)), c.coeffs())])
+        c.cmd("WAIT_LOAD")
+        c.stage(settings(rng, target, rus=rus_list))
+        c.apply()
+
+    complete_load_set()
+    pid = c.packet(c.make_symbols([race_tones], rus))
+    c.cmd("WAIT_PKT_OUT", pid)
+    for offset in (-2, -1, 0, 1, 2):
+        complete_load_set()
+        before = c.model.status()
+        leaving = c.model.active.steer_set
+        pid = c.packet(c.make_symbols([race_tones] * 2, rus), flags=FLAG_HOLD)
+        after = c.model.status()
+        kept = sm.STATUS_SET0_COMPLETE << leaving
+        changing = (after & ~kept) | (before & kept)
+        assert len({before, changing, after}) == 3
+        target = 2 if offset < 0 else 1 if offset == 0 else 0
+        c.cmd("WAIT_IN_SYM", c.first_symbol(pid))
+        c.cmd("STATUS_RACE", pid | (offset & 0xFF) << 8 | 8 << 16, before | changing << 9 | after << 18, target)
+        c.cmd("WAIT_PKT_OUT", pid)
+    c.status()
     c.finish()
     return c
 
@@ -979,7 +1319,37 @@ def case_steer_reset():
     c.status()
     c.stage(settings(rng, 1, rus=rus_list))
     c.apply()
-    c.packet(c.make_symbols([tones] * 2, rus))
+    last = c.packet(c.make_symbols([tones] * 2, rus))
+    c.cmd("WAIT_PKT_OUT", last)
+
+    # steering writes behind back-to-back tone reads, with sld_valid held high
+    # Every group is written twice in one load, with different words, so a word lost in the full skid buffer or
+    # written twice out of order leaves the wrong word. A long symbol keeps a tone read in every issue interval.
+    active_groups = set(groups)
+    stream = sorted(rng.sample([k for k in range(-1023, 1024) if k != 0 and group_of(k) in active_groups], 320))
+    target = c.model.load_set()
+    assert target is not None and not c.model.set_complete[target]
+    load_groups = sorted(rng.sample(range(128), 48))
+    words = c.words(load_groups) + c.words(load_groups)
+    streaming = c.packet(c.make_symbols([stream], lambda k: 46))
+    c.cmd("WAIT_OUT_TONES", streaming, 8)
+    c.cmd("SKID_MARK")
+    c.load(words)
+    c.cmd("WAIT_LOAD")
+    c.cmd("EXPECT_SKID", len(words), len(words) // 8, LOAD_CYCLES_PER_512 * len(words) // 512)
+    c.cmd("EXPECT_OUT_BUSY", streaming)
+    c.status()
+
+    # the loaded set through the output, two tones of every group
+    check_tones = []
+    for group in load_groups:
+        for position in rng.sample(range(16), 2):
+            k = 16 * group + position
+            check_tones.append(k - 2048 if k >= 1024 else k)
+    check_tones = sorted(k for k in check_tones if k != 0)
+    c.stage(settings(rng, target, rus=[47]))
+    c.apply()
+    c.packet(c.make_symbols([check_tones], lambda k: 47))
     c.finish()
     return c
 
