@@ -350,9 +350,11 @@ and each macro holds two sets of 128 groups.
 
 - All four macros are read together once per tone, with the address from cycle 0. Reads have priority and never
   stall.
-- Load words enter a skid buffer two words deep, so that ``sld_ready`` can come from a flop. A word is written into
-  its row's macro in a cycle without a tone read. At four lanes that leaves three cycles in four, and at six lanes two
-  in three, so a full set of 512 words loads in at most 768 cycles while tones run at full rate.
+- Load words enter a skid buffer three words deep (incoming, spare and write registers), so that ``sld_ready`` can
+  come from a flop and still take a word in every cycle that the macros can write one. A word is written into its
+  row's macro in a cycle without a tone read. At four lanes that leaves three cycles in four, and at six lanes two in
+  three, so a full set of 512 words loads in at most 768 cycles while tones run at full rate. A buffer two words deep
+  took only two words in three cycles with no tone reads at all, and one word in two cycles behind tone reads.
 - The load port writes only the load set, which is the set that is neither active nor armed. While the armed set
   differs from the active set there is no load set and ``sld_ready`` stays low.
 - A load is kept from a word with ``sld_first`` to a word with ``sld_last``. After a core reset, a change of the
