@@ -12,7 +12,9 @@ export CTS_REPEATER = BUFx4_ASAP7_75t_L
 export CTS_MACRO_DRIVER = BUFx24_ASAP7_75t_L
 export PORT_REGISTER_LATE = 25
 export HOLD_SLACK_MARGIN = 10
-export MACRO_HOLD_UNCERTAINTY = 25
+# The SRAM write-data pins lost up to 16 ps of hold slack from global route to the routed layout. With the 10 ps
+# margin above, 8 ps more at the SRAM clock pins covers that loss, where 25 ps asked for 35 ps in all.
+export MACRO_HOLD_UNCERTAINTY = 8
 export CLOCK_SLEW_LIMIT = 60
 export TYPICAL_LIBS = $(foreach vt,LVT SLVT,\
   $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_TT_nldm_211120.lib.gz \
