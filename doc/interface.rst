@@ -334,9 +334,45 @@ core and a packet start makes them active.
      - 0
      - The steering set in use.
 
-Bits 2 to 8 are kept in the core and reach ``STATUS`` through two-flop synchronizers, so a read sees them a few
-``cfg_clk`` cycles late. The reset column gives their value after ``rst_n``. Bits 3 to 5 are cleared only by
-``rst_n`` and by an apply written with ``CLEAR_STICKY``.
+Bits 2 to 8 are kept in the core and reach ``STATUS`` through two-flop synchronizers, one for each bit. A read
+taken at a rising edge of ``cfg_clk`` returns them as the core held them at the second rising edge of ``cfg_clk``
+before that one. The reset column gives their value after ``rst_n``. Bits 3 to 5 are cleared only by ``rst_n`` and
+by an apply written with ``CLEAR_STICKY``.
+
+Bits 0 and 1 are kept on the configuration side. An apply that starts at once and that nothing holds off (see
+`Requests that meet`_) is done at the sixth rising edge of ``cfg_clk`` after the one that takes its write. A read
+taken before that edge shows ``APPLY_BUSY`` high, and a read taken at it or later shows it low. An apply queued
+behind it starts at that edge.
+
+Some core events change several bits. A read can see such a change half done in the ways below, and in no other.
+
+- A packet start that makes the other set active changes ``ACTIVE_SET`` first, and clears the complete bit of the
+  set that it leaves one core cycle later. A read that samples the core in that cycle returns the new
+  ``ACTIVE_SET`` with both complete bits as they were. No read returns the old ``ACTIVE_SET`` with the complete bit
+  of that set cleared.
+- Bits that change at the same core edge pass separate synchronizers. These are ``CORE_RESET``, the sticky bits
+  and a complete bit when an apply with ``CLEAR_STICKY`` or ``DISCARD_LOAD`` is armed, and every core bit at a core
+  reset. One read may show some of them changed and the rest not, and the next read shows all of them changed.
+
+.. list-table:: ``STATUS`` around a change of the active set
+   :header-rows: 1
+
+   * - The read samples the core
+     - ``ACTIVE_SET``
+     - Complete bit of the set left behind
+     - Complete bit of the new set
+   * - Before the edge at which the packet-start tone leaves the entry register
+     - Old
+     - Unchanged
+     - Unchanged
+   * - In the core cycle that follows that edge
+     - New
+     - Unchanged
+     - Unchanged
+   * - From the next edge on
+     - New
+     - 0
+     - Unchanged
 
 Settings and apply
 ------------------
@@ -488,6 +524,84 @@ first cycle after that is taken normally.
 At power-up both resets must be asserted with both clocks running, and ``cfg_rst_n`` must have been sampled low at
 four rising edges of ``cfg_clk`` before ``rst_n`` is released. Until the fourth edge the configuration side's request
 has no defined value, and a core that leaves reset first could arm a transfer register that was never written.
+
+Requests that meet
+------------------
+
+The table gives the outcome wherever two requests can meet on one register, steering set or port, in the same cycle
+or a few cycles apart, and names the bench runs that check it. Reset edges are counted as under `Resets`_, and
+edges after a release from the first rising edge that samples the reset high.
+
+An apply is armed at the third rising edge of ``clk`` after the ``cfg_clk`` edge that takes the write of ``APPLY``,
+unless another apply is in flight or a packet start holds it off. Every arm edge closes the load port for one cycle,
+so ``sld_ready`` is low in the cycle after it. None of the outcomes depends on the phase between ``clk`` and
+``cfg_clk``. In ``test=regs_core_reset`` the ``cfg_clk`` period is 5.006 ns, so that its edges pass through the whole
+core period 19 times during applies, status reads, steering loads and each reset alone.
+
+A core reset alone empties the tone pipeline, the STBC buffer control and the load port, and returns the
+armed and active settings and the core's status bits to their reset values, while the register port goes on. A
+configuration reset alone returns the staging registers to their reset values and drops an apply that the core has
+not taken, while tones, steering words and the core's settings go on. `Resets`_ gives the full list.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 58 20
+
+   * - Requests
+     - Outcome
+     - Bench runs
+   * - A register write and an apply in flight
+     - The order is free. The write changes only the staging register. The apply carries the values that the staging
+       registers held at the edge at which its request started.
+     - ``test=apply_race``
+   * - A second apply and one in flight
+     - The second is queued, shown by ``APPLY_QUEUED``, and starts at the edge at which the first is done, with the
+       staging values of that edge.
+     - ``test=apply_race``, ``test=regs_core_reset``
+   * - An apply and a packet start
+     - An apply armed at or before the edge that takes ``tin_packet_start`` applies to that packet. One that reaches
+       the core later is held until that tone has left the entry register, and applies to the next packet.
+     - ``test=apply_race``, from three edges before to three after, in direct and STBC mode
+   * - A steering word and an apply that arms the load set
+     - A word taken at or before the arm edge is written into that set. ``sld_ready`` is then low until a packet
+       start has made the set active. The port then writes the set left behind, from a word with ``sld_first`` on.
+     - ``test=apply_race``, ``test=steer_lock``
+   * - A steering word and an apply with ``DISCARD_LOAD``
+     - A word taken at or before the arm edge is written, but the discard acts after it. The set's complete bit is
+       then clear and the next kept word must carry ``sld_first``.
+     - ``test=apply_race``, ``test=steer_lock``
+   * - A steering write and a tone read of the same macro
+     - The read goes first and the write waits in the skid buffer, so tone reads never stall. They address
+       different sets, so the order does not change any output.
+     - ``test=steer_reset``, with ``sld_valid`` held high behind back-to-back tones
+   * - Status bits that change together
+     - As under `Register map`_, after the ``STATUS`` bits.
+     - ``test=steer_lock``
+   * - ``rst_n`` alone and tones
+     - Tones that have not left by edge 3 of the reset are lost with the pipeline, the last taken at edge 3, and
+       ``tin_ready`` is low from edge 3. After the release it stays low until an apply is armed. An apply in flight
+       during the reset is armed at edge 4 after the release, and the first tone is taken at edge 6. Otherwise
+       ``tin_ready`` rises at the second edge after the arm edge. Tones are then dropped until a packet start.
+     - ``test=core_reset``, ``test=regs_core_reset``
+   * - ``rst_n`` alone and steering words
+     - Words not yet written by edge 3 of the reset are lost, the last taken at edge 3, and ``sld_ready`` is low
+       from edge 3. After the release the first word is taken at edge 5, or at edge 6 when an apply is armed at
+       edge 4. Words are dropped until one with ``sld_first``.
+     - ``test=core_reset``
+   * - ``rst_n`` alone and the IFFT outputs
+     - The ``tout_`` outputs are zero from edge 3 of the reset until the next tone leaves.
+     - ``test=core_reset``
+   * - ``rst_n`` alone and register accesses
+     - Accesses go on as usual. An apply written during the reset waits, and is armed at edge 4 after the release.
+     - ``test=core_reset``, ``test=regs_core_reset``
+   * - ``cfg_rst_n`` alone and register accesses
+     - The access taken at edge 2 of the reset is the last, and ``reg_ack`` is low from edge 3. A write taken before
+       the reset is lost with the staging registers. The first access after the release is taken at edge 4.
+     - ``test=cfg_reset``, ``test=regs_core_reset``
+   * - ``cfg_rst_n`` alone and tones, steering words and the IFFT outputs
+     - They go on as usual, and the core keeps its settings. An apply in flight ends with the old or the applied
+       settings, never a mix.
+     - ``test=cfg_reset``, ``test=regs_core_reset``
 
 Scan
 ----

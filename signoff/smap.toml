@@ -56,3 +56,99 @@ workload = "test=workload"
 from_ns = "traffic_start_ns"
 to_ns = "traffic_end_ns"
 corner = "SS"
+
+# FAULTS
+# Each patch brings back the failing case of one row of the design review.
+[[fault]]
+patch = "tests/faults/r1_stbc_pair_wait.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/r2_lane_sample_12bit.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/r3_set_swap_on_last.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/r4_shared_mode.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/r6_staging_write_wait.patch"
+fails = "bench"
+
+# No bench run catches the transfer register's reset yet. It changes what the core copies only when a packet start
+# holds the copy off until one of the two core edges after the configuration logic is reset, and no run makes that
+# case.
+[[fault]]
+patch = "tests/faults/r7_transfer_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/r7_stale_acknowledge.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/r8_symbol_adopt.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/r9_ready_reset_edge.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/r10_gate_reset_override.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/c2_open_complete_set.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/c3_async_reset_chain.patch"
+command = "checks/reset_sync.sh reset_sync_fault"
+says = "FAIL reset_sync"
+
+[[fault]]
+patch = "tests/faults/c4_no_first_word.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/c5_keep_cut_packet.patch"
+fails = "bench"
+
+# Each patch plants a fault that one of the later bench cases was written to find: phase sweeps, a full skid
+# buffer, applies around a packet start, status reads, latency by mode and each reset alone.
+[[fault]]
+patch = "tests/faults/gap_ack_sync.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/gap_skid_full.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/gap_skid_rate.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/gap_apply_hold.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/gap_status_order.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/gap_latency_entry.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/gap_ready_early.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/gap_cfg_reset_load.patch"
+fails = "bench"
