@@ -516,9 +516,10 @@ first cycle after that is taken normally.
 ``cfg_rst_n`` alone
    The staging registers return to their reset values, and an apply in flight or queued is dropped on the
    configuration side. No access is taken while the configuration logic is in reset. The core keeps its armed and
-   active settings and goes on with traffic. A request that the core saw before the reset completes there with the
-   transfer register's values, which have no reset and do not change, and one it did not see has no effect, so the
-   core runs on either the old or the applied settings, never a mix. After the reset a new apply is raised only once
+   active settings and goes on with traffic. A request that the core has armed before the reset reaches it stays
+   armed with the transfer register's values, which have no reset and do not change. A request that the core has
+   not armed by then, one held off by a packet start included, is dropped. So the core runs on either the old or
+   the applied settings, never a mix, and `Requests that meet`_ gives the edges that decide which. After the reset a new apply is raised only once
    the core's acknowledge of the old request has been seen low.
 
 At power-up both resets must be asserted with both clocks running, and ``cfg_rst_n`` must have been sampled low at
@@ -600,7 +601,9 @@ not taken, while tones, steering words and the core's settings go on. `Resets`_ 
      - ``test=cfg_reset``, ``test=regs_core_reset``
    * - ``cfg_rst_n`` alone and tones, steering words and the IFFT outputs
      - They go on as usual, and the core keeps its settings. An apply in flight ends with the old or the applied
-       settings, never a mix.
+       settings, never a mix. An apply that a packet start holds off is armed if edge 4 of the reset comes after the
+       second rising edge of ``clk`` after the strobe that releases the packet-start tone, and is dropped if edge 4
+       comes before the first, with either outcome between the two.
      - ``test=cfg_reset``, ``test=regs_core_reset``
 
 Scan

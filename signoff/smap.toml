@@ -79,9 +79,8 @@ fails = "bench"
 patch = "tests/faults/r6_staging_write_wait.patch"
 fails = "bench"
 
-# No bench run catches the transfer register's reset yet. It changes what the core copies only when a packet start
-# holds the copy off until one of the two core edges after the configuration logic is reset, and no run makes that
-# case.
+# The transfer register's reset changes what the core copies only when a packet start holds the copy off until one
+# of the two core edges before the configuration logic leaves reset. test=cfg_reset sweeps the strobe across them.
 [[fault]]
 patch = "tests/faults/r7_transfer_reset.patch"
 fails = "bench"

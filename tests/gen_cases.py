@@ -21,6 +21,7 @@ OP = {
     "WAIT_SLD_TAKEN": 0x17, "EXPECT_LOAD_BUSY": 0x18, "RELEASE_STROBE": 0x19, "CFG_CLOCK": 0x1A,
     "EXPECT_PHASES": 0x1B, "APPLY_TIMED": 0x1C, "APPLY_AT": 0x1D, "STATUS_RACE": 0x1E, "END": 0x1F,
     "SKID_MARK": 0x20, "EXPECT_SKID": 0x21, "EXPECT_FIRST": 0x22, "EXPECT_FLOW": 0x23,
+    "CFG_ASSERT_HELD": 0x24, "EXPECT_HELD": 0x25,
 }
 MAGIC = 0x534D4150
 NO_ALT = 0xFFFFFFFF
@@ -775,9 +776,47 @@ def case_cfg_reset():
     c.status(STATUS_SETTLED & ~sm.STATUS_SET0_COMPLETE)
     c.stage(settings(rng, target, rus=rus_list))
     c.apply()
-    c.packet(c.make_symbols([tones] * 2, rus))
+    last = c.packet(c.make_symbols([tones] * 2, rus))
+    c.cmd("WAIT_PKT_OUT", last)
+
+    # cfg_rst_n while a packet start holds an apply off
+    # The strobe that releases the packet start is swept across edge 4 of the reset. The core's copy then falls
+    # before edge 4, at the two clk edges after it, where the core still sees the request while the configuration
+    # logic is already reset, and later. The next packet must run on the applied or the old settings, never on
+    # reset values.
+    steer_set = c.model.armed.steer_set
+    short = tones[::8]
+    for offset in HELD_STROBE_OFFSETS:
+        old = settings(rng, steer_set, rus=rus_list)
+        c.stage(old)
+        c.apply()
+        held = c.packet(c.make_symbols([short], rus), flags=FLAG_HOLD)
+        c.cmd("WAIT_IN_SYM", c.first_symbol(held))
+        new = settings(rng, steer_set, rus=rus_list)
+        c.stage(new)
+        c.cmd("REG_WRITE", sm.CONTROL, sm.CONTROL_APPLY)
+        c.cmd("CFG_ASSERT_HELD", HELD_RESET_PHASE, held, offset)
+        c.model.cfg_reset()
+        c.cmd("CFG_RELEASE", 400)
+        c.read(sm.SHIFT, 0)
+
+        symbols = c.make_symbols([short], rus)
+        outputs = [sm.process_packet(symbols, choice, c.model.store) for choice in (new, old, sm.Settings.reset())]
+        assert outputs[0] != outputs[1] and outputs[0] != outputs[2] and outputs[1] != outputs[2]
+        after = c.define(c.reserve(), symbols, settings=new, alternative=old)
+        c.cmd("PACKET", after)
+        c.model.armed = new.copy()
+        c.model.adopt(new)
+        c.cmd("WAIT_PKT_OUT", after)
+        c.cmd("EXPECT_HELD", after)
     c.finish()
     return c
+
+
+# The configuration reset falls half a cfg_clk cycle after a rising edge, so edge 4 comes 17.5 ns later. The strobe
+# offsets, in clk edges from the fall, place edge 4 from nine clk edges after the strobe to six before it.
+HELD_RESET_PHASE = 500
+HELD_STROBE_OFFSETS = range(9, 25)
 
 
 def case_apply_race():
