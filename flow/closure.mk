@@ -11,6 +11,11 @@ export CTS_SINK_DISTANCE = 45
 export CTS_REPEATER = BUFx4_ASAP7_75t_L
 export CTS_MACRO_DRIVER = BUFx24_ASAP7_75t_L
 export PORT_REGISTER_LATE = 25
+# Leaves more than the window ahead of a clock's latest tenth get one delay buffer for each step of the gap, at
+# most three.
+export BALANCE_WINDOW = 20
+export BALANCE_STEP = 20
+export BALANCE_BUFFER = BUFx4_ASAP7_75t_L
 export HOLD_SLACK_MARGIN = 10
 # The SRAM write-data pins lost up to 16 ps of hold slack from global route to the routed layout. With the 10 ps
 # margin above, 8 ps more at the SRAM clock pins covers that loss, where 25 ps asked for 35 ps in all.

@@ -135,6 +135,93 @@ check_constraints cts
 add_macro_hold_margin
 estimate_parasitics -placement
 
+# LEAF BALANCING
+# The tree builder gives each clock gate a subtree of its own. Those came out 6 to 12 buffers deep, so the registers
+# of one clock arrived in two groups up to 80 ps apart, and every scan or data path from the early group into the
+# late one needed hold buffers. A leaf buffer whose registers arrive well before the clock's late leaves gets delay
+# buffers in front of its input. The target is the arrival that nine tenths of the clock's leaves reach before any
+# buffer goes in, and it stays fixed over the passes.
+proc leaf_arrivals {} {
+  set leaves {}
+  foreach inst [$::block getInsts] {
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || [string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [$clock_pin getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      continue
+    }
+    set pin [get_pins [$inst getName]/CLK]
+    set clock [get_name [lindex [get_property $pin clocks] 0]]
+    dict lappend leaves [list $clock [$driver getName]] [get_property $pin arrival_max_rise]
+  }
+  set arrivals {}
+  dict for {key values} $leaves {
+    dict set arrivals $key [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  }
+  return $arrivals
+}
+
+proc late_target {arrivals clock} {
+  set values {}
+  dict for {key arrival} $arrivals {
+    if {[lindex $key 0] eq $clock} {
+      lappend values $arrival
+    }
+  }
+  set values [lsort -real $values]
+  return [lindex $values [expr {int(0.9 * ([llength $values] - 1))}]]
+}
+
+set delayed 0
+set added 0
+for {set pass 0} {$pass < 3} {incr pass} {
+  estimate_parasitics -placement
+  set arrivals [leaf_arrivals]
+  if {$pass == 0} {
+    set targets [dict create]
+    foreach clock {clk cfg_clk} {
+      dict set targets $clock [late_target $arrivals $clock]
+    }
+  }
+  set inserted 0
+  dict for {key arrival} $arrivals {
+    lassign $key clock leaf
+    set deficit [expr {[dict get $targets $clock] - $arrival}]
+    if {$deficit < $::env(BALANCE_WINDOW)} {
+      continue
+    }
+    set count [expr {max(1, min(3, int($deficit / $::env(BALANCE_STEP))))}]
+    set leaf_inst [$::block findInst $leaf]
+    lassign [$leaf_inst getLocation] x y
+    for {set index 0} {$index < $count} {incr index} {
+      insert_buffer -load_pins [get_pins $leaf/A] -buffer_cell $::env(BALANCE_BUFFER) \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name clock_balance_$added -net_name clock_balance_net_$added
+      [[$leaf_inst findITerm A] getNet] setSigType CLOCK
+      incr added
+    }
+    incr inserted
+  }
+  incr delayed $inserted
+  puts "cts: balancing pass $pass, targets clk [format %.1f [dict get $targets clk]] ps and cfg_clk\
+    [format %.1f [dict get $targets cfg_clk]] ps, $inserted leaves delayed"
+  if {$inserted == 0} {
+    break
+  }
+}
+puts "cts: $added balancing buffers in front of $delayed leaf buffers"
+
 # PORT REGISTERS
 # The port budgets count from the mean clock arrival at the port registers, and sign-off holds each of them within
 # 50 ps of that mean. A port register that arrives late behind a tree buffer or repeater is moved up one level, onto
