@@ -11,14 +11,16 @@ set block [ord::get_db_block]
 source flow/scripts/extract.tcl
 
 # PARASITICS
-# Sign-off's own extraction is read when it is given, one file a corner, so the round starts from the slack that
-# sign-off reports. Otherwise the final stage's extraction of the same layout is read. Extracting here would drop
-# the router's patches from the database that this stage writes.
+# The routed nets take the extraction of this layout, read once for each corner. Read so, worst setup and hold
+# equal sign-off's on the same layout (13.19 and 1.82 ps); read once for both corners, hold at FF came out 1.26 ps
+# worse. No estimate may be made in this session: after estimate_parasitics, the first buffer inserted on the routed
+# database stops the round with EST-0104.
 if {$::env(ECO_SLOW_SPEF) ne "" && $::env(ECO_FAST_SPEF) ne ""} {
   read_spef -corner slow $::env(ECO_SLOW_SPEF)
   read_spef -corner fast $::env(ECO_FAST_SPEF)
 } else {
-  read_spef $build/6_final.spef
+  read_spef -corner slow $build/6_final.spef
+  read_spef -corner fast $build/6_final.spef
 }
 report_stage eco_before
 report_check_types -max_slew -max_capacitance -violators > $build/reports/electrical_eco_before.txt
@@ -47,51 +49,58 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
-# THRESHOLD SWAPS
-# Setup misses are first mended by swapping cells on the failing paths to a faster threshold flavor. The flavors
-# share footprint and pins, so no wire changes and the routed layout stays as it is.
-# The global router must hold its routes while cells change, or its callback on a swapped cell crashes.
-global_route -start_incremental
-repair_timing -setup -sequence vt_swap -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
-global_route -end_incremental
-set swapped 0
-foreach inst [$block getInsts] {
-  if {[dict exists $masters [$inst getName]] && [dict get $masters [$inst getName]] ne [[$inst getMaster] getName]} {
-    incr swapped
-  }
+# MISSES
+# The routed repair below starts only for a real miss. Its detailed route reroutes every net of the block (about an
+# hour and a half and 20 GB), because the global router gives every net new guides when its incremental window
+# closes. Once started, it repairs hold to the round's own margin.
+proc count_misses {} {
+  set hold [llength [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]]
+  set setup [llength [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]]
+  unset_case_analysis [get_ports scan_mode]
+  set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  set_case_analysis 0 [get_ports scan_mode]
+  return [list $setup $hold $electrical]
 }
-puts "eco: $swapped cells swapped to another threshold flavor"
+lassign [count_misses] setup_misses hold_misses electrical_misses
+puts "eco: [format %.1f [worst_slack -max]] ps setup, [format %.1f [worst_slack -min]] ps hold;\
+  $setup_misses setup and $hold_misses hold endpoints below 0 ps, $electrical_misses slew or capacitance misses"
+report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -slack_max $::env(ECO_HOLD_MARGIN) \
+  -digits 1 > $build/reports/hold_eco_before.txt
 
-# Hold misses and electrical misses need new buffers and so new wires. The routed repair below stopped on the
-# release layout with RSZ-0074 (its global routes no longer matched the wires), so only electrical misses start it.
-# Hold misses are reported here and left to sign-off.
-set hold_misses [llength [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
-  -slack_max 0]]
-unset_case_analysis [get_ports scan_mode]
-set electrical_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-set_case_analysis 0 [get_ports scan_mode]
-puts "eco: [format %.1f [worst_slack -max]] ps setup, $hold_misses hold endpoints below 0 ps,\
-  $electrical_misses slew and capacitance misses"
-if {$hold_misses > 0} {
-  report_checks -path_delay min -group_path_count $hold_misses -endpoint_path_count 1 -slack_max 0 -digits 1 \
-    > $build/reports/hold_eco.txt
-}
-
-if {$electrical_misses > 0} {
+if {$setup_misses + $hold_misses + $electrical_misses > 0} {
   # ROUTED REPAIR
+  # Every edit happens inside one incremental window of the global router, opened before the first edit. After a
+  # window has closed, the router holds routes for every net, and the resizer's rebuffering then rebuilt a net from
+  # routes that no longer matched its pins and stopped with RSZ-0074.
   remove_fillers
   global_route -start_incremental
 
-  # repair_design skips nets under case analysis, so the case on scan_mode is lifted while it runs.
-  unset_case_analysis [get_ports scan_mode]
-  repair_design -slew_margin 0 -cap_margin 0
-  set_case_analysis 0 [get_ports scan_mode]
-  # The round's hold margin is smaller than the tree stage's, so that only endpoints near a miss get buffers and few
-  # routed nets are touched.
-  repair_timing -setup -hold -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) -repair_tns 100
+  # THRESHOLD SWAPS
+  # Setup misses are mended only by swapping cells on the failing paths to a faster threshold flavor. The flavors
+  # share footprint and pins, so no wire changes.
+  if {$setup_misses > 0} {
+    repair_timing -setup -sequence vt_swap -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
+  }
+  set swapped 0
+  foreach inst [$block getInsts] {
+    if {[dict exists $masters [$inst getName]] && [dict get $masters [$inst getName]] ne [[$inst getMaster] getName]} {
+      incr swapped
+    }
+  }
+  puts "eco: $swapped cells swapped to another threshold flavor"
 
-  # repair_timing can leave a few hold endpoints in each round. Those with setup slack to spare get a delay buffer
-  # right at the pin.
+  # repair_design skips nets under case analysis, so the case on scan_mode is lifted while it runs.
+  if {$electrical_misses > 0} {
+    unset_case_analysis [get_ports scan_mode]
+    repair_design -slew_margin 0 -cap_margin 0
+    set_case_analysis 0 [get_ports scan_mode]
+  }
+  if {$hold_misses > 0} {
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -repair_tns 100
+  }
+
+  # repair_timing can leave a few hold endpoints in each round. Those with setup slack to spare get a buffer right
+  # at the pin.
   set added 0
   foreach end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
     set pin [[$end path] pin]
@@ -120,19 +129,22 @@ if {$electrical_misses > 0} {
     $inst setPlacementStatus PLACED
   }
   check_placement -verbose
+  global_connect
 
   # TOUCHED NETS
-  # A net whose pins changed or moved loses its wires, and is routed again from scratch.
-  set touched 0
+  # A net whose pins changed or moved loses its wires, and is routed again from scratch. Every other net keeps
+  # its wires.
+  set touched {}
   dict for {name terms} [net_pins] {
     if {[dict exists $before $name] && [dict get $before $name] eq $terms} {
       continue
     }
-    set wire [[$block findNet $name] getWire]
+    set net [$block findNet $name]
+    set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
-    incr touched
+    lappend touched $name
   }
   set new_cells 0
   foreach inst [$block getInsts] {
@@ -140,7 +152,10 @@ if {$electrical_misses > 0} {
       incr new_cells
     }
   }
-  puts "eco: $new_cells cells added, $touched nets to route again"
+  puts "eco: $new_cells cells added, [llength $touched] nets to route again"
+  set stream [open $build/reports/eco_nets.txt w]
+  puts $stream [join $touched \n]
+  close $stream
   global_route -end_incremental -congestion_report_file $build/reports/congestion_eco.rpt
 
   # DETAILED ROUTE
@@ -148,6 +163,7 @@ if {$electrical_misses > 0} {
   set violations [detailed_route_num_drvs]
   set antennas [check_antennas -report_file $build/reports/antenna_eco.txt]
   if {$violations > 0 || $antennas > 0 || ![design_is_routed -verbose]} {
+    write_stage 7_eco_unclean
     error "the ECO's routing left $violations violations and $antennas antenna violations"
   }
 
@@ -172,7 +188,14 @@ write_def $build/7_eco.def
 write_verilog -remove_cells $physical $build/7_eco.v
 
 # REPORTS
+# extract_stage reads the SPEF once for both corners, which timed hold at FF up to 1.3 ps worse than sign-off on
+# the same layout. Read for each corner, as at the start of the round, the slack equals sign-off's.
 extract_stage $build/7_eco.spef
+read_spef -corner slow $build/7_eco.spef
+read_spef -corner fast $build/7_eco.spef
 report_stage eco
+lassign [count_misses] setup_misses hold_misses electrical_misses
+puts "eco: after the round $setup_misses setup and $hold_misses hold endpoints below 0 ps,\
+  $electrical_misses slew or capacitance misses"
 report_clock_skew -setup -digits 1 > $build/reports/clock_skew_eco.txt
 report_clock_skew -hold -digits 1 >> $build/reports/clock_skew_eco.txt
