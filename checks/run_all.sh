@@ -103,5 +103,22 @@ else
     judge vt_mix $? "$logs/vt_mix.log"
 fi
 
+# HAND-OFF VIEWS
+if [ ! -f "$build/handoff/smap.lef" ]; then
+    cannot_run views "no hand-off views in $build/handoff"
+else
+    python3 checks/views.py "$build/handoff" > "$logs/views.log" 2>&1
+    status=$?
+    summary=$(grep -E '^views: [0-9]+ passed, [0-9]+ failed' "$logs/views.log" | tail -1)
+    if [ $status -eq 0 ] && [ -n "$summary" ] && [ "${summary%, 0 failed}" != "$summary" ]; then
+        echo "PASS views: ${summary#views: } on $build/handoff"
+        passed=$((passed + 1))
+    else
+        grep '^FAIL ' "$logs/views.log" | sed 's/^/  /'
+        echo "FAIL views: ${summary:-no summary} (status $status), see $logs/views.log"
+        failed=$((failed + 1))
+    fi
+fi
+
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]

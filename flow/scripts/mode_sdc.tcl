@@ -7,4 +7,6 @@ read_spef $handoff/$::env(DESIGN_NAME)_$corner.spef
 # layout, with that reference pin in place of the arrival script.
 set ::clock_tree_built 1
 source $::env(VIEW_SDC)
-write_sdc -no_timestamp $handoff/$::env(DESIGN_NAME)_$::env(VIEW_MODE).sdc
+set sdc $handoff/$::env(DESIGN_NAME)_$::env(VIEW_MODE).sdc
+write_sdc -no_timestamp $sdc
+mark_generated $sdc #

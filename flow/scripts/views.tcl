@@ -22,10 +22,12 @@ source flow/scripts/extract.tcl
 extract_stage $handoff/$::env(DESIGN_NAME)_$corner.spef
 
 # VIEWS
-write_timing_model -library_name $::env(DESIGN_NAME)_$corner -cell_name $::env(DESIGN_NAME) \
-  $handoff/$::env(DESIGN_NAME)_$corner.lib
+set liberty $handoff/$::env(DESIGN_NAME)_$corner.lib
+write_timing_model -library_name $::env(DESIGN_NAME)_$corner -cell_name $::env(DESIGN_NAME) $liberty
+mark_generated $liberty /* */
 if {$corner eq "ss"} {
   write_abstract_lef -bloat_occupied_layers $handoff/$::env(DESIGN_NAME).lef
+  mark_generated $handoff/$::env(DESIGN_NAME).lef #
 }
 report_worst_slack -max
 report_worst_slack -min
