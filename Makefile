@@ -100,8 +100,10 @@ views: handoff
 
 # SIGN-OFF
 # The whole sign-off: every stage to GDS and the hand-off views, the signoff command, then the project's own checks.
+# SIGNOFF_FLAGS passes options to the signoff command, such as --record after a change that moves its figures.
+SIGNOFF_FLAGS ?=
 signoff: final eco handoff
-	signoff run signoff/smap.toml; echo "signoff exit $$?" > $(BUILD_DIR)/signoff.status
+	signoff run signoff/smap.toml $(SIGNOFF_FLAGS); echo "signoff exit $$?" > $(BUILD_DIR)/signoff.status
 	checks/run_all.sh $(BUILD_DIR)
 	@cat $(BUILD_DIR)/signoff.status
 

@@ -215,3 +215,91 @@ needed only a test. The other four changed the RTL and the Interface document.
      - After a core reset the block takes and drops tones until it takes one with ``tin_packet_start``. The dropped
        tones give no output and no status.
      - ``test=core_reset``
+
+Faults found by the later bench cases
+-------------------------------------
+
+The bench cases added to close the last verification gaps (phase sweeps between the clocks, a full skid buffer,
+applies around a packet start, status reads in the cycle bits change, each reset alone) found one fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 30 20
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F5
+     - ``sld_valid`` held high behind back-to-back tone reads. The two-word skid buffer dropped ``sld_ready``
+       whenever a word was taken while the previous one moved into the write register, so the port took one word
+       in two cycles behind tone reads (384 words in 768 cycles) against the 1.5 cycles a word of the
+       specification, and two words in three with no reads at all.
+     - serious
+     - A spare register between the incoming and write registers. ``sld_ready`` falls only when the incoming and
+       spare registers will both be full, and 384 words now take 513 cycles.
+     - ``test=steer_reset``
+
+Planted faults
+--------------
+
+Sign-off's faults check plants each of these patches in a copy of the project and requires a check to fail. Each
+serious row that a bench run covers has one, R7 has one for each half of its case, and each later bench case has
+one for the fault that it was written to find.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 45 43
+
+   * - Row
+     - Patch in ``tests/faults/``
+     - Caught by
+   * - R1
+     - ``r1_stbc_pair_wait``
+     - ``test=stbc`` and four other runs
+   * - R2
+     - ``r2_lane_sample_12bit``
+     - ``test=stbc`` and three other runs
+   * - R3
+     - ``r3_set_swap_on_last``
+     - ``test=mu`` and seven other runs
+   * - R4
+     - ``r4_shared_mode``
+     - ``test=mode_switch``, ``test=apply_race``
+   * - R6
+     - ``r6_staging_write_wait``
+     - ``test=regs_core_reset``, ``test=direct``, ``test=apply_race``
+   * - R7
+     - ``r7_transfer_reset``, ``r7_stale_acknowledge``
+     - ``test=cfg_reset``; ``test=apply_race``
+   * - R8
+     - ``r8_symbol_adopt``
+     - ``test=apply_race`` and seven other runs
+   * - R9
+     - ``r9_ready_reset_edge``
+     - ``test=core_reset``, ``test=regs_core_reset``, ``test=steer_reset``
+   * - R10
+     - ``r10_gate_reset_override``
+     - ``test=core_reset`` and four other runs
+   * - C2
+     - ``c2_open_complete_set``
+     - ``test=steer_lock``, ``test=core_reset``, ``test=apply_race``
+   * - C3
+     - ``c3_async_reset_chain``
+     - ``checks/reset_sync.sh``
+   * - C4
+     - ``c4_no_first_word``
+     - ``test=steer_reset`` and three other runs
+   * - C5
+     - ``c5_keep_cut_packet``
+     - ``test=core_reset``, ``test=regs_core_reset``
+   * - Later cases
+     - ``gap_ack_sync``, ``gap_skid_full``, ``gap_skid_rate``, ``gap_apply_hold``, ``gap_status_order``,
+       ``gap_latency_entry``, ``gap_ready_early``, ``gap_cfg_reset_load``
+     - ``test=regs_core_reset``, ``test=steer_reset``, ``test=apply_race``, ``test=steer_lock``, every run,
+       ``test=core_reset``, ``test=cfg_reset``
+
+Two gates of R10's patch, those of the active RU map and the active shifts, are caught only through the other gates
+of the same patch. Their reset values are never used, because ``tin_ready`` stays low until an apply and the first
+packet start reloads them, so no run fails on them alone.
