@@ -114,22 +114,31 @@ if {$setup_misses + $hold_misses + $electrical_misses > 0} {
   puts "eco: $added hold buffers inserted at endpoints"
 
   # LEGALIZATION
-  # Cells that the repair left alone are locked, so that only new and resized cells move.
-  set locked {}
+  # Cells that the repair left alone are locked, so that only new and resized cells move. Threshold swaps keep the
+  # footprint, so a round with no new cell needs no legalization.
+  set new_cells 0
   foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName] &&
-        [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
+    if {![dict exists $masters [$inst getName]]} {
+      incr new_cells
     }
   }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
+  if {$new_cells > 0} {
+    set locked {}
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName] &&
+          [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+    detailed_placement
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+    global_connect
   }
-  check_placement -verbose
-  global_connect
 
   # TOUCHED NETS
   # A net whose pins changed or moved loses its wires, and is routed again from scratch. Every other net keeps
@@ -146,12 +155,6 @@ if {$setup_misses + $hold_misses + $electrical_misses > 0} {
     }
     lappend touched $name
   }
-  set new_cells 0
-  foreach inst [$block getInsts] {
-    if {![dict exists $masters [$inst getName]]} {
-      incr new_cells
-    }
-  }
   puts "eco: $new_cells cells added, [llength $touched] nets to route again"
   set stream [open $build/reports/eco_nets.txt w]
   puts $stream [join $touched \n]
@@ -159,12 +162,15 @@ if {$setup_misses + $hold_misses + $electrical_misses > 0} {
   global_route -end_incremental -congestion_report_file $build/reports/congestion_eco.rpt
 
   # DETAILED ROUTE
-  detailed_route -output_drc $build/reports/eco_drc.rpt -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1
-  set violations [detailed_route_num_drvs]
-  set antennas [check_antennas -report_file $build/reports/antenna_eco.txt]
-  if {$violations > 0 || $antennas > 0 || ![design_is_routed -verbose]} {
-    write_stage 7_eco_unclean
-    error "the ECO's routing left $violations violations and $antennas antenna violations"
+  # Only a round that changed a net's pins routes again. Threshold swaps alone leave every wire as it is.
+  if {[llength $touched] > 0} {
+    detailed_route -output_drc $build/reports/eco_drc.rpt -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1
+    set violations [detailed_route_num_drvs]
+    set antennas [check_antennas -report_file $build/reports/antenna_eco.txt]
+    if {$violations > 0 || $antennas > 0 || ![design_is_routed -verbose]} {
+      write_stage 7_eco_unclean
+      error "the ECO's routing left $violations violations and $antennas antenna violations"
+    }
   }
 
   # FILL
