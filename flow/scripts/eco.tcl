@@ -75,20 +75,9 @@ if {$setup_misses + $hold_misses + $electrical_misses > 0} {
   remove_fillers
   global_route -start_incremental
 
-  # THRESHOLD SWAPS
-  # Setup misses are mended only by swapping cells on the failing paths to a faster threshold flavor. The flavors
-  # share footprint and pins, so no wire changes.
-  if {$setup_misses > 0} {
-    repair_timing -setup -sequence vt_swap -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
-  }
-  set swapped 0
-  foreach inst [$block getInsts] {
-    if {[dict exists $masters [$inst getName]] && [dict get $masters [$inst getName]] ne [[$inst getMaster] getName]} {
-      incr swapped
-    }
-  }
-  puts "eco: $swapped cells swapped to another threshold flavor"
-
+  # Design rules first, then hold, then setup. The resizer's rebuffering rebuilds a net from its global route, and
+  # once an edit had changed a net's pins inside the window it stopped with RSZ-0074 (after threshold swaps with
+  # pin swapping on the clean build).
   # repair_design skips nets under case analysis, so the case on scan_mode is lifted while it runs.
   if {$electrical_misses > 0} {
     unset_case_analysis [get_ports scan_mode]
@@ -98,6 +87,21 @@ if {$setup_misses + $hold_misses + $electrical_misses > 0} {
   if {$hold_misses > 0} {
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -repair_tns 100
   }
+
+  # THRESHOLD SWAPS
+  # Setup misses are mended by swapping cells on the failing paths to a faster threshold flavor, or a larger size,
+  # with no new buffers and no pin swaps.
+  if {[worst_slack -max] < 0} {
+    repair_timing -setup -sequence vt_swap,sizeup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 \
+      -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal
+  }
+  set swapped 0
+  foreach inst [$block getInsts] {
+    if {[dict exists $masters [$inst getName]] && [dict get $masters [$inst getName]] ne [[$inst getMaster] getName]} {
+      incr swapped
+    }
+  }
+  puts "eco: $swapped cells swapped to another threshold flavor or size"
 
   # repair_timing can leave a few hold endpoints in each round. Those with setup slack to spare get a buffer right
   # at the pin.
