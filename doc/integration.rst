@@ -7,35 +7,215 @@ Interface document, and the sizes and budgets behind them in the specification.
 Views
 -----
 
-``make handoff`` writes the views into ``build/smap/handoff/`` from the finished layout.
+``make handoff`` writes the views into ``build/smap/handoff/`` from the release layout ``7_eco``, and ``make views``
+copies the LEF, both Liberty files and both SDC files into ``views/``, where sign-off's rebuilt check holds them to
+the ones just built. The GDS (cells kept as instances, the fakeram macros as black boxes, since the kit ships no
+layout for them), the netlist (taps and fillers left out) and the SPEF (one extraction, since the kit has one RC rule
+set) stay in the build.
+
+Each committed view begins with a line that names its generator, and ``python3 checks/views.py views`` holds the
+five files to the Interface document and to the targets of the specification.
 
 .. list-table::
    :header-rows: 1
+   :widths: 25 75
 
-   * - View
-     - File
-     - Notes
-   * - Layout
-     - ``smap.gds``
-     - Cells kept as instances. The fakeram macros are black boxes, because the kit ships no layout for them.
-   * - Abstract
-     - ``smap.lef``
-     - Pins on M4 to M7 at the edges, supply pins on M9.
-   * - Timing
-     - ``smap_ss.lib``, ``smap_ff.lib``
-     - Each written in a session with one corner loaded, from constraints without a driving cell.
-   * - Netlist
-     - ``smap.v``
-     - Taps and fillers left out.
-   * - Parasitics
-     - ``smap_ss.spef``, ``smap_ff.spef``
-     - The kit has one RC rule set, so both files hold the same extraction.
-   * - Constraints
-     - ``smap_func.sdc``, ``smap_shift.sdc``
-     - One per mode.
+   * - File
+     - How it is made
+   * - ``smap.lef``
+     - ``write_abstract_lef -bloat_occupied_layers`` on the release layout. The 492 signal pins stand on their edges,
+       on M6 at the west and east edges and on M5 at the north and south edges. ``VDD`` and ``VSS`` are the M9 straps,
+       together with the ends of the M8 straps at the die edge. Every layer from M1 to M9 is covered by obstruction.
+   * - ``smap_ss.lib``, ``smap_ff.lib``
+     - ``write_timing_model`` on the release layout with its extracted parasitics, in one session per corner, from
+       the functional constraints without ``set_driving_cell``.
+   * - ``smap_func.sdc``, ``smap_shift.sdc``
+     - ``write_sdc`` after the constraints of the mode are read on the release layout. Each port delay names the
+       register nearest the mean clock arrival as its reference pin, so these files serve timing of the netlist with
+       its SPEF, not of the Liberty model.
 
-Both SRAM types have only a typical Liberty view. Our timing carries a 10% derate on them, and every figure that rests
-on them is an estimate.
+The figures in the rest of this section come from views written by the hand-off's own commands on the base run's
+``6_final`` (a layout of the same RTL before the steering store's spare register, see ``runs/08_closure.rst``),
+because the clean run's release layout was not finished. They are to be replaced from the release views.
+
+Every arc in the Liberty files counts from our clock pin. A setup or hold value has the insertion delay of the
+capturing register taken off, and a clock-to-output value includes that of the launching register. The model has no
+derates and no clock uncertainty, and it assumes an ideal slew at our input pins. It gives one clock-to-output for
+each output, the late one, so a chip-level hold check on our outputs is made with that value. ``VDD`` and ``VSS``
+appear in the Liberty files as plain input pins.
+
+The clock pins carry the insertion delay as clock tree path arcs, from the clock pin to each register, without
+derates.
+
+.. list-table:: Clock insertion delay, rising edge (ps)
+   :header-rows: 1
+
+   * - Clock
+     - SS min
+     - SS max
+     - FF min
+     - FF max
+   * - ``clk``
+     - 245.4
+     - 387.6
+     - 154.7
+     - 240.5
+   * - ``cfg_clk``
+     - 200.1
+     - 261.4
+     - 120.2
+     - 158.7
+
+The port budgets count from the mean clock arrival at our registers, not from our clock pin. The chip's clock tree
+must therefore reach our clock pin earlier than the chip's own registers, by a balance ``R`` measured from our clock
+pin to those registers. An input then needs setup + ``R`` + budget within the period less 30 ps, and hold at most
+``R`` less 8 ps, and an output needs clock-to-output less ``R`` plus budget within the period less 30 ps. Every port
+meets its budget for any ``R`` in the windows below. The mean arrival that the budgets count from lies inside them.
+On the finished layout it is 299.8 ps for ``clk`` and 226.7 ps for ``cfg_clk`` at SS, and 186.7 ps and 136.1 ps at
+FF.
+
+.. list-table:: Balance windows (ps)
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - All ports close for ``R``
+     - Within the insertion delay
+   * - ``clk``
+     - SS
+     - 240.7 (``tin_valid`` hold) to 412.6 (``sld_valid`` setup)
+     - 245.4 to 387.6
+   * - ``clk``
+     - FF
+     - 157.8 (``tin_valid`` hold) to 414.1 (``sld_valid`` setup)
+     - 157.8 to 240.5
+   * - ``cfg_clk``
+     - SS
+     - 148.7 (``reg_wdata[0]`` hold) to 2078.1 (``reg_addr[2]`` setup)
+     - 200.1 to 261.4
+   * - ``cfg_clk``
+     - FF
+     - 100.8 (``reg_wdata[0]`` hold) to 2490.0 (``reg_addr[2]`` setup)
+     - 120.2 to 158.7
+
+The table below gives the worst arc of each port group. Inputs show setup and hold, and outputs show clock-to-output
+at the 4 fF port load of the specification. The window columns give the range of ``R`` over which the group meets its
+budget.
+
+.. list-table:: Port timing in the Liberty files (ps)
+   :header-rows: 1
+   :widths: 22 8 8 18 14 16 14
+
+   * - Ports
+     - Clock
+     - Budget
+     - SS worst arc
+     - SS window
+     - FF worst arc
+     - FF window
+   * - ``tin_`` inputs (118)
+     - ``clk``
+     - 450
+     - setup -77.0, hold 232.7
+     - 240.7 to 597.0
+     - setup -64.5, hold 149.8
+     - 157.8 to 584.5
+   * - ``tin_ready``
+     - ``clk``
+     - 450
+     - 520.7
+     - from 0.7
+     - 302.1
+     - from -217.9
+   * - ``tout_`` outputs (118)
+     - ``clk``
+     - 650
+     - 539.9
+     - from 219.9
+     - 303.9
+     - from -16.1
+   * - ``tout_strobe``
+     - ``clk``
+     - 650
+     - setup -189.9, hold 221.0
+     - 229.0 to 509.9
+     - setup -115.6, hold 135.8
+     - 143.8 to 435.6
+   * - ``sld_`` inputs (140)
+     - ``clk``
+     - 550
+     - setup 7.4, hold 232.6
+     - 240.6 to 412.6
+     - setup 5.9, hold 149.2
+     - 157.2 to 414.1
+   * - ``sld_ready``
+     - ``clk``
+     - 550
+     - 600.7
+     - from 180.7
+     - 347.6
+     - from -72.4
+   * - ``reg_`` inputs (42)
+     - ``cfg_clk``
+     - 2000
+     - setup 891.9, hold 140.7
+     - 148.7 to 2078.1
+     - setup 480.0, hold 92.8
+     - 100.8 to 2490.0
+   * - ``reg_`` outputs (33)
+     - ``cfg_clk``
+     - 2000
+     - 462.4
+     - from -2507.6
+     - 260.1
+     - from -2709.9
+   * - ``rst_n``
+     - ``clk``
+     - 400
+     - setup -161.2, hold 194.2
+     - 202.2 to 731.2
+     - setup -114.5, hold 134.2
+     - 142.2 to 684.5
+   * - ``cfg_rst_n``
+     - ``cfg_clk``
+     - 2000
+     - setup -100.0, hold 127.5
+     - 135.5 to 3070.0
+     - setup -71.5, hold 88.8
+     - 96.8 to 3041.5
+   * - ``scan_in`` 0 to 10
+     - ``clk``
+     - 400
+     - setup -144.8, hold 216.2
+     - 224.2 to 714.8
+     - setup -107.3, hold 146.2
+     - 154.2 to 677.3
+   * - ``scan_out`` 0 to 10
+     - ``clk``
+     - 400
+     - 522.8
+     - from -47.2
+     - 304.5
+     - from -265.5
+   * - ``scan_in`` 11 to 15
+     - ``cfg_clk``
+     - 2000
+     - setup -65.5, hold 128.8
+     - 136.8 to 3035.5
+     - setup -56.7, hold 86.8
+     - 94.8 to 3026.7
+   * - ``scan_out`` 11 to 15
+     - ``cfg_clk``
+     - 2000
+     - 418.3
+     - from -2551.7
+     - 241.1
+     - from -2728.9
+
+The scan figures are those of the functional view, in which ``scan_en`` and ``scan_mode`` are held at 0.
+
+No port path starts or ends at an SRAM, so none of the figures above rests on the typical-only SRAM views. The
+internal paths through the SRAMs do, and the block's own timing figures for them are estimates.
 
 Clocks and resets
 -----------------
@@ -50,6 +230,12 @@ Clocks and resets
 - After ``rst_n`` alone, the block takes and drops tones until one with ``tin_packet_start``, and takes and drops
   steering words until one with ``sld_first``. The constellation mapper and the weight engine need no reset of
   their own.
+- A reset of one domain alone leaves the other running. ``rst_n`` alone empties the tone pipeline, the STBC buffer
+  control and the load port and returns the core's settings and status to their reset values, while register
+  accesses go on. ``cfg_rst_n`` alone returns the staging registers to their reset values and drops an apply that
+  the core has not armed, while tones and steering words go on. No port accepts a transfer while the logic behind
+  it is in reset. The Interface document gives the edges, and its section on requests that meet gives the outcome
+  of each reset against traffic on each port.
 - The ``tout_`` outputs leave flops at the east edge with 650 ps of output delay. The IFFT's first butterfly takes
   them unregistered, so the chip must keep the wire from our pins to that logic inside the 650 ps budget it has
   given us.
@@ -57,8 +243,36 @@ Clocks and resets
 Latency
 -------
 
-The tone pipeline's latency is 10 cycles (``LANES`` = 5). ``tout_valid`` of a symbol's first tone rises 11 edges
-after the edge that samples ``tout_strobe`` high. The testbench measures the same 10 cycles in every mode.
+The tone pipeline's latency is 10 cycles (``LANES`` = 5), from the edge that takes a tone at the input to the edge
+that presents it at the output. ``tout_valid`` of a symbol's first tone rises 11 edges after the edge that samples
+``tout_strobe`` high. Every bench run prints the latency it measured in each mode and mode change, and sign-off's
+goals hold the smallest and the largest at 10. In STBC mode only each symbol's first tone is measured, because the
+rest wait in the read register for the strobe.
+
+.. list-table:: Latency by mode (bench, RTL)
+   :header-rows: 1
+
+   * - Mode
+     - Cycles
+     - Bench runs
+   * - Direct
+     - 10
+     - every run
+   * - STBC
+     - 10
+     - ``test=stbc``, ``test=mode_switch``, ``test=apply_race``, ``test=core_reset``, ``test=errors``
+   * - Multi-user RU maps
+     - 10
+     - ``test=mu``
+   * - Spatial expansion
+     - 10
+     - ``test=mu``
+   * - Direct to STBC, STBC to direct
+     - 10
+     - ``test=mode_switch``, ``test=apply_race``, ``test=errors``
+   * - Direct to multi-user, multi-user to expansion, expansion to direct
+     - 10
+     - ``test=mu``
 
 Scan
 ----
@@ -75,3 +289,14 @@ Power
 The block's supplies are the M9 straps, which are its pins. M8 and M9 carry only the power grid, and signals stay on
 M1 to M7. The static drop limit of 3% per rail is the block's own, and the chip's bump and package drop comes on top
 of it. The drop was analysed with 5 mW in each 256x128 macro and 7 mW in each 2048x39 macro.
+
+On the clean run's ``6_final`` sign-off gave 70.9 mW at SS over the workload's traffic window (51.0 mW of it in the
+SRAMs, 3.3 mW in the clock tree) and a static drop of 2.25% (14.2 mV) on VDD and 2.50% (15.8 mV) on VSS, both
+estimates because the SRAM power is the specification's figure.
+
+SRAM views
+----------
+
+Both SRAM types have only a typical Liberty view and no layout. Our timing carries a 10% derate on them, their power is
+the specification's figure, and DRC and LVS take them as black boxes. Every figure that rests on them, the internal
+paths through them, the power and the drop, is an estimate. No port path starts or ends at an SRAM.

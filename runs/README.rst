@@ -188,3 +188,53 @@ macros. The record column names the file in this folder that tells the story of 
      - 0
      - cell area 7,776 um2
      - ``07_second_pass.rst``
+   * - base run from an empty build, 8 threads
+     - 5
+     - 6_final, sign-off slack on 6_final
+     - +13.2
+     - 0.0
+     - +1.8
+     - 0
+     - 0
+     - 4,921 hold buffers
+     - ``08_closure.rst``
+   * - clean run, clock tree without leaf balancing
+     - 5
+     - clock tree (stopped)
+     - +0.3
+     - 0.0
+     - +8.5
+     -
+     -
+     - 9,973 hold buffers
+     - ``08_closure.rst``
+   * - clean run, leaf balancing, detailed route
+     - 5
+     - 6_final
+     - -4.0
+     - -4.0
+     - -5.2 (with the SRAM margin)
+     - 0
+     - 0
+     - 708 balancing and 6,141 hold buffers
+     - ``08_closure.rst``
+   * - clean run, whole sign-off on 6_final
+     - 5
+     - GDS, whole sign-off
+     - -4.0
+     - -4.0
+     - -2.4
+     - 0
+     - 0
+     - cell area 7,983 um2
+     - ``08_closure.rst``
+   * - clean run, ECO round
+     - 5
+     - detailed route of the ECO (not finished)
+     -
+     -
+     -
+     -
+     - 1,271 after two iterations
+     - 49 cells added
+     - ``08_closure.rst``
