@@ -134,10 +134,14 @@ Weaknesses known to us:
 
 - The SRAMs have only a typical Liberty view and no layout, so timing through them, their power and the drop are
   estimates, and DRC and LVS take them as black boxes.
-- The ECO round's routed repair works up to the detailed route, which then reroutes every net of the block (about an
-  hour and a half), because the global router gives every net new guides. It therefore starts only for a real miss,
-  and on the release layout it had none to mend. A repair that reroutes only the changed nets is not written
-  (`runs/08_closure.rst`).
+- The ECO round's routed repair mends the clean layout's misses in its own view (1 slew buffer, 48 hold buffers, 15
+  cells resized), but its detailed route then works on the whole block, because the global router gives every net
+  new guides, and it had not converged after 75 minutes (1,464, 1,271, 1,269 violations). A repair that reroutes
+  only the changed nets is not written, so the release layout `7_eco`, its hand-off views, their `[[rebuilt]]`
+  entries and a `--release` run are still to come (`runs/08_closure.rst`).
+- `signoff/pending` holds the misses of the clean layout: setup -4.0 ps on one endpoint, hold -2.4 ps on five,
+  12 clock-gate test-enable pins over the slew limit, the add stage at -4.0 ps, and the views check, which cannot
+  run without `7_eco`.
 - The route and final stages read their SPEF once for both corners, which times hold at FF about 1.3 ps worse than
   sign-off. The ECO round and sign-off agree.
 - About 6,100 hold buffers follow the tree, 3,700 of them at scan inputs, because chains stitched by place join
