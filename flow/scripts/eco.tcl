@@ -9,6 +9,9 @@ set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) $::env(ROUTE_ADJUSTMEN
 
 set block [ord::get_db_block]
 source flow/scripts/extract.tcl
+# The round's files for its later sessions. Those of an earlier round go first.
+file delete -force $build/eco
+file mkdir $build/eco
 
 # PARASITICS
 # The routed nets take the extraction of this layout, read once for each corner. Read so, worst setup and hold
@@ -44,22 +47,125 @@ proc net_pins {} {
 }
 
 set before [net_pins]
+proc has_wires {net} {
+  set wire [$net getWire]
+  return [expr {$wire ne "NULL" && [$wire length] > 0}]
+}
+set wired {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [has_wires $net]} {
+    dict set wired [$net getName] 1
+  }
+}
 set masters {}
+set places {}
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
+  dict set places [$inst getName] [$inst getLocation]
 }
 
 # MISSES
-# The routed repair below starts only for a real miss. Its detailed route reroutes every net of the block (about an
-# hour and a half and 20 GB), because the global router gives every net new guides when its incremental window
-# closes. Once started, it repairs hold to the round's own margin.
-proc count_misses {} {
-  set hold [llength [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]]
-  set setup [llength [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]]
+# The routed repair below starts only for a real miss. Once started, it repairs hold to the round's own margin.
+source flow/scripts/eco_common.tcl
+
+# A name with its brackets escaped, for the object queries.
+proc escaped {name} {
+  return [string map {[ \\[ ] \\]} $name]
+}
+
+# Pins over their slew or capacitance limit, from report_check_types, with scan_mode free as sign-off has it.
+proc electrical_pins {} {
+  set file $::build/reports/electrical_eco_pins.txt
   unset_case_analysis [get_ports scan_mode]
-  set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  report_check_types -max_slew -max_capacitance -violators > $file
   set_case_analysis 0 [get_ports scan_mode]
-  return [list $setup $hold $electrical]
+  set pins {}
+  set stream [open $file]
+  foreach line [split [read $stream] \n] {
+    if {[regexp {^(\S+)\s+-?[0-9.]+\s+-?[0-9.]+\s+-?[0-9.]+ \(VIOLATED\)$} $line -> pin]} {
+      lappend pins [escaped $pin]
+    }
+  }
+  close $stream
+  return $pins
+}
+
+proc net_of {pin} {
+  # The net's name as STA gives it, for comparison only.
+  return [get_full_name [get_nets -of_objects [get_pins $pin]]]
+}
+
+proc pins_over {net} {
+  set over {}
+  foreach pin [electrical_pins] {
+    if {[net_of $pin] eq $net} {
+      lappend over $pin
+    }
+  }
+  return $over
+}
+
+# The buffer that takes over the far pins of a net with a slew or capacitance miss.
+set slew_buffer BUFx12f_ASAP7_75t_L
+
+# A net with a miss first gets a larger driver, if its driver is a buffer or an inverter with a larger size in
+# the ladder below. A net whose miss remains (its driver at the top of the ladder, or a logic cell) gets a strong
+# buffer, at the middle of the pins over their limits, in front of those pins.
+proc mend_electrical {} {
+  set ladders {BUF {x4 x6f x8 x10 x12 x16f x24} INV {x4 x6 x8 x11 x13}}
+  set pins [electrical_pins]
+  if {[llength $pins] == 0} {
+    error "slew or capacitance misses were counted, but report_check_types listed none that could be read"
+  }
+  set drivers {}
+  foreach pin $pins {
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == output"] {
+      dict set drivers [get_full_name [get_cells -of_objects $driver]] [net_of $pin]
+    }
+  }
+  set buffers 0
+  dict for {inst net} $drivers {
+    set master [get_property [get_cells [escaped $inst]] ref_name]
+    set over [pins_over $net]
+    if {[regexp {^(BUF|INV)x[0-9]+f?_(ASAP7_75t_[A-Z]+)$} $master -> kind flavor]} {
+      set area [get_property [lindex [get_lib_cells */$master] 0] area]
+      foreach size [dict get $ladders $kind] {
+        set candidate ${kind}${size}_$flavor
+        if {[get_property [lindex [get_lib_cells */$candidate] 0] area] <= $area} {
+          continue
+        }
+        replace_cell [escaped $inst] $candidate
+        set over [pins_over $net]
+        puts "eco: $inst sized from $master to $candidate, [llength $over] pins of its net over their limits"
+        if {[llength $over] == 0} {
+          break
+        }
+      }
+    }
+    set loads {}
+    set x 0.0
+    set y 0.0
+    foreach pin $over {
+      set object [get_pins $pin]
+      if {[get_property $object direction] ne "input"} {
+        continue
+      }
+      lappend loads $object
+      set location [[sta::sta_to_db_inst [get_cells -of_objects $object]] getLocation]
+      set x [expr {$x + [lindex $location 0]}]
+      set y [expr {$y + [lindex $location 1]}]
+    }
+    if {[llength $loads] > 0} {
+      set dbu [$::block getDbUnitsPerMicron]
+      set x [expr {$x / [llength $loads] / $dbu}]
+      set y [expr {$y / [llength $loads] / $dbu}]
+      insert_buffer -load_pins $loads -buffer_cell $::slew_buffer -location [list $x $y] \
+        -buffer_name eco_slew_buffer_$buffers -net_name eco_slew_net_$buffers
+      puts "eco: [llength $loads] pins of $net over their limits moved behind a buffer at\
+        ([format %.1f $x], [format %.1f $y]) um"
+      incr buffers
+    }
+  }
 }
 lassign [count_misses] setup_misses hold_misses electrical_misses
 puts "eco: [format %.1f [worst_slack -max]] ps setup, [format %.1f [worst_slack -min]] ps hold;\
@@ -78,11 +184,12 @@ if {$setup_misses + $hold_misses + $electrical_misses > 0} {
   # Design rules first, then hold, then setup. The resizer's rebuffering rebuilds a net from its global route, and
   # once an edit had changed a net's pins inside the window it stopped with RSZ-0074 (after threshold swaps with
   # pin swapping on the clean build).
-  # repair_design skips nets under case analysis, so the case on scan_mode is lifted while it runs.
+  # repair_design cannot serve here: with no estimate in the session it judges a routed net without its wires
+  # (EST-0027), and on the clean run's layout it buffered one other net and left the 12 misses of the scan_mode
+  # net's last branch (49 fF of wire on a BUFx2). mend_electrical works from this session's view, which has the
+  # wires.
   if {$electrical_misses > 0} {
-    unset_case_analysis [get_ports scan_mode]
-    repair_design -slew_margin 0 -cap_margin 0
-    set_case_analysis 0 [get_ports scan_mode]
+    mend_electrical
   }
   if {$hold_misses > 0} {
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -repair_tns 100
@@ -118,15 +225,19 @@ if {$setup_misses + $hold_misses + $electrical_misses > 0} {
   puts "eco: $added hold buffers inserted at endpoints"
 
   # LEGALIZATION
-  # Cells that the repair left alone are locked, so that only new and resized cells move. Threshold swaps keep the
-  # footprint, so a round with no new cell needs no legalization.
+  # Cells that the repair left alone are locked, so that only new and resized cells move. A round that only swapped
+  # threshold flavors keeps every outline and needs no legalization.
   set new_cells 0
+  set resized 0
   foreach inst [$block getInsts] {
-    if {![dict exists $masters [$inst getName]]} {
+    set name [$inst getName]
+    if {![dict exists $masters $name]} {
       incr new_cells
+    } elseif {[[$inst getMaster] getWidth] != [[[ord::get_db] findMaster [dict get $masters $name]] getWidth]} {
+      incr resized
     }
   }
-  if {$new_cells > 0} {
+  if {$new_cells + $resized > 0} {
     set locked {}
     foreach inst [$block getInsts] {
       set name [$inst getName]
@@ -145,67 +256,70 @@ if {$setup_misses + $hold_misses + $electrical_misses > 0} {
   }
 
   # TOUCHED NETS
-  # A net whose pins changed or moved loses its wires, and is routed again from scratch. Every other net keeps
-  # its wires.
+  # A net whose pins changed or moved loses its wires, and is routed again from scratch. So is a net that the
+  # round left without wires although its pins stayed. On the clean run's layout 37 such nets still had their
+  # wires before the global router's window closed and none after, so the list is taken once it has closed.
+  # Every other net keeps its wires.
+  global_route -end_incremental -congestion_report_file $build/reports/congestion_eco.rpt
   set touched {}
   dict for {name terms} [net_pins] {
-    if {[dict exists $before $name] && [dict get $before $name] eq $terms} {
-      continue
-    }
     set net [$block findNet $name]
     set wire [$net getWire]
+    if {[dict exists $before $name] && [dict get $before $name] eq $terms &&
+        ([has_wires $net] || ![dict exists $wired $name])} {
+      continue
+    }
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
     lappend touched $name
   }
-  puts "eco: $new_cells cells added, [llength $touched] nets to route again"
-  set stream [open $build/reports/eco_nets.txt w]
-  puts $stream [join $touched \n]
-  close $stream
-  global_route -end_incremental -congestion_report_file $build/reports/congestion_eco.rpt
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName] ||
+        [dict get $places $name] ne [$inst getLocation]} {
+      # Threshold swaps keep the outline, but their pins are checked against the wires near them all the same.
+      lappend changed $name
+    }
+  }
+  puts "eco: $new_cells cells added, [llength $changed] cells new, swapped or moved,\
+    [llength $touched] nets to route again"
 
-  # DETAILED ROUTE
-  # Only a round that changed a net's pins routes again. Threshold swaps alone leave every wire as it is.
+  # The detailed route runs in a session of its own (eco_route.py), on this patched layout.
   if {[llength $touched] > 0} {
-    detailed_route -output_drc $build/reports/eco_drc.rpt -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1
-    set violations [detailed_route_num_drvs]
-    set antennas [check_antennas -report_file $build/reports/antenna_eco.txt]
-    if {$violations > 0 || $antennas > 0 || ![design_is_routed -verbose]} {
-      write_stage 7_eco_unclean
-      error "the ECO's routing left $violations violations and $antennas antenna violations"
+    foreach {file items} [list nets.txt $touched cells.txt $changed] {
+      set stream [open $build/eco/$file w]
+      puts $stream [join $items \n]
+      close $stream
     }
-  }
-
-  # FILL
-  filler_placement $::env(FILL_CELLS)
-  global_connect
-  check_placement -verbose
-}
-check_supplies eco
-
-# OUTPUTS
-set physical {}
-foreach lib [[ord::get_db] getLibs] {
-  foreach master [$lib getMasters] {
-    if {![$master isBlock] && [llength [get_lib_cells -quiet */[$master getName]]] == 0} {
-      lappend physical [$master getName]
-    }
+    file copy -force $build/eco/nets.txt $build/reports/eco_nets.txt
+    write_def $build/eco/patched.def
   }
 }
-write_stage 7_eco
-write_def $build/7_eco.def
-write_verilog -remove_cells $physical $build/7_eco.v
 
-# REPORTS
-# extract_stage reads the SPEF once for both corners, which timed hold at FF up to 1.3 ps worse than sign-off on
-# the same layout. Read for each corner, as at the start of the round, the slack equals sign-off's.
-extract_stage $build/7_eco.spef
-read_spef -corner slow $build/7_eco.spef
-read_spef -corner fast $build/7_eco.spef
-report_stage eco
-lassign [count_misses] setup_misses hold_misses electrical_misses
-puts "eco: after the round $setup_misses setup and $hold_misses hold endpoints below 0 ps,\
-  $electrical_misses slew or capacitance misses"
-report_clock_skew -setup -digits 1 > $build/reports/clock_skew_eco.txt
-report_clock_skew -hold -digits 1 >> $build/reports/clock_skew_eco.txt
+# The layout after the edits, before its detailed route and fill, for eco_finish.tcl.
+write_stage 7_eco_edit
+
+# LATER SESSIONS
+# The detailed route (eco_route.py, which reads the patched layout from DEF) and the round's last session
+# (eco_finish.tcl) each run in a session of their own, with logs beside this one's.
+set sessions [list \
+  eco_route [list openroad -python -no_init -no_splash -exit -threads $::env(THREADS) flow/scripts/eco_route.py] \
+  eco_finish [list openroad -no_init -no_splash -exit -threads $::env(THREADS) flow/scripts/eco_finish.tcl]]
+foreach {session command} $sessions {
+  set log $build/logs/$session.log
+  set start [clock seconds]
+  set failed [catch {exec {*}$command >& $log} message]
+  set stream [open $log]
+  foreach line [split [read $stream] \n] {
+    if {[regexp {^(eco_route|eco|eco_finish): } $line]} {
+      puts $line
+    }
+  }
+  close $stream
+  puts "$session: [expr {[clock seconds] - $start}] s"
+  if {$failed} {
+    error "the ECO round's session $session failed: $message (log $log)"
+  }
+}
