@@ -89,10 +89,11 @@ run:
 
 # LATER STAGES
 include flow/closure.mk
-# The ECO round runs its detailed route and its last step in sessions of their own (eco.tcl starts them). Their
-# scripts are inputs of the round. They are listed here, since an edit to flow/closure.mk, an input of the clock tree
-# stage, would build the tree and route again.
-eco_INPUTS += flow/scripts/eco_common.tcl flow/scripts/eco_route.py flow/scripts/eco_finish.tcl
+# The ECO round runs its detailed route, its check and its last step in sessions of their own (eco.tcl starts
+# them). Their scripts are inputs of the round. They are listed here, since an edit to flow/closure.mk, an input of
+# the clock tree stage, would build the tree and route again.
+eco_INPUTS += flow/scripts/eco_common.tcl flow/scripts/eco_route.py flow/scripts/eco_check.tcl \
+  flow/scripts/eco_finish.tcl
 
 # HAND-OFF VIEWS
 # The LEF, both Liberty files and the SDC of each mode are committed in views/, and sign-off holds them to the

@@ -185,9 +185,9 @@ if {$setup_misses + $hold_misses + $electrical_misses > 0} {
   # once an edit had changed a net's pins inside the window it stopped with RSZ-0074 (after threshold swaps with
   # pin swapping on the clean build).
   # repair_design cannot serve here: with no estimate in the session it judges a routed net without its wires
-  # (EST-0027), and on the clean run's layout it buffered one other net and left the 12 misses of the scan_mode
-  # net's last branch (49 fF of wire on a BUFx2). mend_electrical works from this session's view, which has the
-  # wires.
+  # (EST-0027). On the clean run's layout it put a BUFx2 in front of the scan_mode net's 12 far clock-gate test
+  # enables, which then drove 49 fF of wire and stayed over the limit. mend_electrical works from this session's
+  # view, which has the wires.
   if {$electrical_misses > 0} {
     mend_electrical
   }
@@ -302,18 +302,16 @@ if {$setup_misses + $hold_misses + $electrical_misses > 0} {
 write_stage 7_eco_edit
 
 # LATER SESSIONS
-# The detailed route (eco_route.py, which reads the patched layout from DEF) and the round's last session
-# (eco_finish.tcl) each run in a session of their own, with logs beside this one's.
-set sessions [list \
-  eco_route [list openroad -python -no_init -no_splash -exit -threads $::env(THREADS) flow/scripts/eco_route.py] \
-  eco_finish [list openroad -no_init -no_splash -exit -threads $::env(THREADS) flow/scripts/eco_finish.tcl]]
-foreach {session command} $sessions {
-  set log $build/logs/$session.log
+# The detailed route (eco_route.py, which reads the patched layout from DEF), its check (eco_check.tcl) and the
+# round's last session (eco_finish.tcl) each run in a session of their own, with logs beside this one's. A pass
+# whose check names routed nets is followed by another, which routes those nets again; the fifth must be clean.
+proc run_session {session command} {
+  set log $::build/logs/$session.log
   set start [clock seconds]
   set failed [catch {exec {*}$command >& $log} message]
   set stream [open $log]
   foreach line [split [read $stream] \n] {
-    if {[regexp {^(eco_route|eco|eco_finish): } $line]} {
+    if {[regexp {^(eco_route|eco_check|eco|eco_finish): } $line]} {
       puts $line
     }
   }
@@ -323,3 +321,24 @@ foreach {session command} $sessions {
     error "the ECO round's session $session failed: $message (log $log)"
   }
 }
+
+set openroad [list openroad -no_init -no_splash -exit -threads $::env(THREADS)]
+if {[file exists $build/eco/patched.def]} {
+  set passes 5
+  for {set pass 1} {$pass <= $passes} {incr pass} {
+    run_session eco_route_$pass [list env ECO_ROUND=$pass {*}[linsert $openroad 1 -python] flow/scripts/eco_route.py]
+    run_session eco_check_$pass [list env ECO_ROUND=$pass {*}$openroad flow/scripts/eco_check.tcl]
+    set stream [open $build/eco/drc_nets_$pass.txt]
+    set again [string trim [read $stream]]
+    close $stream
+    if {$again eq ""} {
+      break
+    }
+    if {$pass == $passes} {
+      error "the ECO round's routing still has markers on routed nets after $passes passes\
+        ($build/eco/drc_nets_$pass.txt)"
+    }
+  }
+  file copy -force $build/eco/merged_$pass.def $build/eco/merged.def
+}
+run_session eco_finish [list {*}$openroad flow/scripts/eco_finish.tcl]

@@ -4,13 +4,16 @@
 # it walked every net of the block again (25 minutes an iteration here) and met spacing misses among wires that it
 # did not rip up in its first iterations. This session therefore reads the patched layout from DEF, turns every net
 # that keeps its wires into special wiring, so that the router sees those shapes as fixed, and routes only the nets
-# that the edit touched. Their new wiring is then spliced into the patched DEF, and the ECO's last session reads
-# that DEF.
+# that the edit touched. Their new wiring is then spliced into the input DEF. The conversion is done on a database
+# read from DEF, not from the .odb file.
 #
-# The conversion is done on a database read from DEF, not from the .odb file.
+# The router does not check corner spacing between its wires and fixed shapes, so eco_check.tcl checks the spliced
+# layout, and a further pass (ECO_ROUND 2 and on) routes the nets of its markers again, from the last pass's layout.
 #
-# Inputs (from eco.tcl, in $BUILD_DIR/eco): patched.def, nets.txt (nets whose pins changed or moved) and
-# cells.txt (new, resized and moved cells). Outputs: routed.def (this session's layout) and merged.def.
+# Pass 1 reads $BUILD_DIR/eco/patched.def, nets.txt (nets whose pins changed or moved, or that lost their wires)
+# and cells.txt (new, resized and moved cells). Pass N reads merged_(N-1).def and drc_nets_(N-1).txt. Each pass
+# writes routed_N.def (this session's layout), merged_N.def, routed_N.txt (the nets that it routed) and
+# check_N.txt (the boxes for eco_check.tcl).
 import os
 import re
 import sys
@@ -21,15 +24,23 @@ from openroad import Design, Tech
 
 build = os.environ["BUILD_DIR"]
 folder = os.path.join(build, "eco")
-patched = os.path.join(folder, "patched.def")
-routed = os.path.join(folder, "routed.def")
-merged = os.path.join(folder, "merged.def")
+round_ = int(os.environ.get("ECO_ROUND", "1"))
+if round_ == 1:
+    patched = os.path.join(folder, "patched.def")
+    nets_file = os.path.join(folder, "nets.txt")
+    cells_file = os.path.join(folder, "cells.txt")
+else:
+    patched = os.path.join(folder, f"merged_{round_ - 1}.def")
+    nets_file = os.path.join(folder, f"drc_nets_{round_ - 1}.txt")
+    cells_file = None
+
+routed = os.path.join(folder, f"routed_{round_}.def")
+merged = os.path.join(folder, f"merged_{round_}.def")
 for stale in (routed, merged):
     if os.path.exists(stale):
         os.remove(stale)
 if not os.path.exists(patched):
-    print("eco_route: the round changed no net's pins, so nothing is routed again")
-    sys.exit(0)
+    sys.exit(f"eco_route: pass {round_} has no input layout {patched}")
 start = time.time()
 
 
@@ -46,10 +57,15 @@ design = Design(tech)
 design.readDef(patched)
 block = design.getBlock()
 
-route = set(names(os.path.join(folder, "nets.txt")))
+route = set(names(nets_file))
 missing = [name for name in route if block.findNet(name) is None]
 if missing:
-    sys.exit(f"eco_route: {len(missing)} nets of nets.txt are not in the patched DEF, first {missing[0]}")
+    sys.exit(f"eco_route: {len(missing)} listed nets are not in {patched}, first {missing[0]}")
+# A listed net that still has wires (the nets of a marker, in a later pass) loses them.
+for name in route:
+    wire = block.findNet(name).getWire()
+    if wire is not None:
+        odb.dbWire_destroy(wire)
 
 # A net with pins to join but no wires, which the edit session did not list, is routed too: the router would
 # otherwise leave it open.
@@ -60,7 +76,7 @@ for net in block.getNets():
     if len(net.getITerms()) + len(net.getBTerms()) > 1:
         route.add(net.getName())
         open_nets += 1
-print(f"eco_route: {open_nets} nets without wires that nets.txt does not list")
+print(f"eco_route: pass {round_}, {open_nets} nets without wires that the list does not name")
 
 # NEIGHBOURS
 # A new or moved cell can land under another net's wires: an M2 wire or a via over one of its pins would then
@@ -70,7 +86,7 @@ NEAR = 36
 TILE = 2000
 cells = {}
 count = 0
-for name in names(os.path.join(folder, "cells.txt")):
+for name in names(cells_file) if cells_file else []:
     inst = block.findInst(name)
     if inst is None:
         sys.exit(f"eco_route: cell {name} of cells.txt is not in the patched DEF")
@@ -145,8 +161,9 @@ for net in block.getNets():
         odb.dbWire_destroy(wire)
     net.setSpecial()
     held += 1
-print(f"eco_route: {len(route)} nets to route, {neighbours} of them for wires near {count} new, swapped or moved"
-      f" cells; {held} nets held as fixed wiring ({held_shapes} shapes), in {time.time() - start:.0f} s")
+print(f"eco_route: pass {round_}, {len(route)} nets to route, {neighbours} of them for wires near {count} new,"
+      f" swapped or moved cells; {held} nets held as fixed wiring ({held_shapes} shapes), in"
+      f" {time.time() - start:.0f} s")
 
 # ROUTE
 # Set as in the route stage. The held wires already take their tracks from the global router's capacity, so no
@@ -160,15 +177,41 @@ global_route -allow_congestion -verbose -congestion_report_file {folder}/congest
 detailed_route -output_drc {folder}/drc.rpt -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1
 """)
 violations = int(design.evalTclString("detailed_route_num_drvs"))
-with open(os.path.join(folder, "routed.txt"), "w") as stream:
+with open(os.path.join(folder, f"routed_{round_}.txt"), "w") as stream:
     stream.write("\n".join(sorted(route)) + "\n")
+
+# CHECK BOXES
+# Square tiles of the die that hold a shape of a routed net, each widened by a micron, for eco_check.tcl.
+CHECK_TILE = 20000
+CHECK_MARGIN = 1000
+die = block.getDieArea()
+tiles = set()
+for name in route:
+    wire = block.findNet(name).getWire()
+    if wire is None:
+        continue
+    for item in shapes(wire):
+        x1, y1, x2, y2 = item[2:6]
+        for tx in range(x1 // CHECK_TILE, x2 // CHECK_TILE + 1):
+            for ty in range(y1 // CHECK_TILE, y2 // CHECK_TILE + 1):
+                tiles.add((tx, ty))
+boxes = []
+for tx, ty in sorted(tiles):
+    boxes.append((tx * CHECK_TILE - CHECK_MARGIN, ty * CHECK_TILE - CHECK_MARGIN,
+                  (tx + 1) * CHECK_TILE + CHECK_MARGIN, (ty + 1) * CHECK_TILE + CHECK_MARGIN))
+with open(os.path.join(folder, f"check_{round_}.txt"), "w") as stream:
+    for x1, y1, x2, y2 in boxes:
+        box = (max(die.xMin(), x1), max(die.yMin(), y1), min(die.xMax(), x2), min(die.yMax(), y2))
+        stream.write(" ".join(str(v) for v in box) + "\n")
 design.writeDef(routed)
-print(f"eco_route: {len(route)} nets routed with {violations} violations, in {time.time() - start:.0f} s")
+print(f"eco_route: pass {round_}, {len(route)} nets routed with {violations} violations, {len(boxes)} boxes to"
+      f" check, in {time.time() - start:.0f} s")
 if violations > 0:
     sys.exit(f"eco_route: the ECO's routing left {violations} violations ({folder}/drc.rpt)")
 
 # SPLICE
-# merged.def is patched.def with the routed nets' entries, and the vias that they use, taken from routed.def.
+# merged_N.def is the input layout with the routed nets' entries, and the vias that they use, taken from
+# routed_N.def.
 def read_lines(path):
     with open(path) as stream:
         return stream.read().split("\n")
@@ -203,13 +246,13 @@ new_nets = section(new, "NETS")
 new_entries = entries(new, *new_nets)
 lost = [name for name in route if name not in new_entries]
 if lost:
-    sys.exit(f"eco_route: {len(lost)} routed nets are not in routed.def's NETS, first {lost[0]}")
+    sys.exit(f"eco_route: {len(lost)} routed nets are not in {routed}'s NETS, first {lost[0]}")
 old_vias = section(old, "VIAS")
 old_nets = section(old, "NETS")
 old_entries = entries(old, *old_nets)
 replace = {old_entries[name][0]: name for name in route}
 if len(replace) != len(route):
-    sys.exit("eco_route: a routed net is not in patched.def's NETS")
+    sys.exit(f"eco_route: a routed net is not in {patched}'s NETS")
 out = old[: old_vias[0]] + new[new_vias[0] : new_vias[1] + 1] + old[old_vias[1] + 1 : old_nets[0] + 1]
 i = old_nets[0] + 1
 spliced = 0
@@ -227,4 +270,5 @@ out += old[old_nets[1] :]
 with open(merged + ".tmp", "w") as stream:
     stream.write("\n".join(out))
 os.replace(merged + ".tmp", merged)
-print(f"eco_route: {spliced} nets spliced into merged.def, in {time.time() - start:.0f} s")
+print(f"eco_route: pass {round_}, {spliced} nets spliced into {os.path.basename(merged)}, in"
+      f" {time.time() - start:.0f} s")
