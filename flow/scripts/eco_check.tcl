@@ -4,10 +4,12 @@
 # the clean run's layout the first pass left five corner spacing markers on M2, each between a routed and a held
 # net, which sign-off's routing check found. This session reads the pass's spliced layout, in which every net is an
 # ordinary routed net again, and runs the router's checker in the tiles that hold the routed wires (check_N.txt).
-# The nets of each marker that names a routed net go to the next pass (drc_nets_N.txt), which routes them again,
-# and the markers' boxes are kept beside them (drc_boxes_N.txt). A marker that names no routed net lies in wiring that the round kept and is left as it
-# is. The checker also reports false markers at a tile's edge; one of those on a routed net only costs a further
-# pass.
+# The checker's blind spot is between a routed net and a held one, so a marker counts when it names at least one
+# net that the pass routed and one that it held. The router itself keeps the rules within one net and between the
+# nets that it routed (it reported 0 violations), and the bare checker also reports false markers of one net,
+# such as spacing and end-of-line markers on a held net or on a routed net that sign-off did not report. The nets
+# of each marker that counts go to the next pass (drc_nets_N.txt), which routes them again, and the markers' boxes
+# are kept beside them (drc_boxes_N.txt). The other markers are left to sign-off's routing check.
 set build $::env(BUILD_DIR)
 set round $::env(ECO_ROUND)
 set_thread_count $::env(THREADS)
@@ -49,12 +51,16 @@ foreach box $boxes {
       foreach {match name} $nets {
         lappend names $name
       }
-      set hit 0
-      foreach name $names {
+      set routed_here 0
+      set held_here 0
+      foreach name [lsort -unique $names] {
         if {[dict exists $routed $name]} {
-          set hit 1
+          set routed_here 1
+        } else {
+          set held_here 1
         }
       }
+      set hit [expr {$routed_here && $held_here}]
       if {$hit} {
         incr on_routed
         foreach name $names {
@@ -85,5 +91,5 @@ close $stream
 if {[dict size $again] > 0 && [dict size $hits] == 0} {
   error "markers on routed nets were found, but no box of theirs could be read"
 }
-puts "eco_check: pass $round, [llength $boxes] tiles, $markers markers, $on_routed on routed nets,\
+puts "eco_check: pass $round, [llength $boxes] tiles, $markers markers, $on_routed between a routed and a held net,\
   [dict size $again] nets to route again"
