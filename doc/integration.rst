@@ -34,9 +34,10 @@ five files to the Interface document and to the targets of the specification.
        register nearest the mean clock arrival as its reference pin, so these files serve timing of the netlist with
        its SPEF, not of the Liberty model.
 
-The figures in the rest of this section come from views written by the hand-off's own commands on the base run's
-``6_final`` (a layout of the same RTL before the steering store's spare register, see ``runs/08_closure.rst``),
-because the clean run's release layout was not finished. They are to be replaced from the release views.
+The figures in the rest of this section come from ``make handoff`` on the clean run's first ``7_eco`` (commit
+``704ff7d``), read by ``python3 checks/views.py build/smap/handoff`` (69 passed, 0 failed). That layout failed
+sign-off's routing check on five corner spacing markers, which the later passes of the ECO round reroute, so the
+figures are to be renewed from the release views.
 
 Every arc in the Liberty files counts from our clock pin. A setup or hold value has the insertion delay of the
 capturing register taken off, and a clock-to-output value includes that of the launching register. The model has no
@@ -56,23 +57,24 @@ derates.
      - FF min
      - FF max
    * - ``clk``
-     - 245.4
-     - 387.6
-     - 154.7
-     - 240.5
+     - 227.7
+     - 400.5
+     - 147.7
+     - 247.7
    * - ``cfg_clk``
-     - 200.1
-     - 261.4
-     - 120.2
-     - 158.7
+     - 225.0
+     - 263.0
+     - 132.9
+     - 158.5
+
+On the falling edge the ranges are 249.3 to 456.6 ps (``clk``) and 247.5 to 295.6 ps (``cfg_clk``) at SS, and
+155.0 to 257.5 ps and 135.7 to 163.9 ps at FF.
 
 The port budgets count from the mean clock arrival at our registers, not from our clock pin. The chip's clock tree
 must therefore reach our clock pin earlier than the chip's own registers, by a balance ``R`` measured from our clock
 pin to those registers. An input then needs setup + ``R`` + budget within the period less 30 ps, and hold at most
 ``R`` less 8 ps, and an output needs clock-to-output less ``R`` plus budget within the period less 30 ps. Every port
-meets its budget for any ``R`` in the windows below. The mean arrival that the budgets count from lies inside them.
-On the finished layout it is 299.8 ps for ``clk`` and 226.7 ps for ``cfg_clk`` at SS, and 186.7 ps and 136.1 ps at
-FF.
+meets its budget for any ``R`` in the windows below.
 
 .. list-table:: Balance windows (ps)
    :header-rows: 1
@@ -83,20 +85,20 @@ FF.
      - Within the insertion delay
    * - ``clk``
      - SS
-     - 240.7 (``tin_valid`` hold) to 412.6 (``sld_valid`` setup)
-     - 245.4 to 387.6
+     - 270.4 (``scan_in[9]`` hold) to 450.2 (``sld_valid`` setup)
+     - 270.4 to 400.5
    * - ``clk``
      - FF
-     - 157.8 (``tin_valid`` hold) to 414.1 (``sld_valid`` setup)
-     - 157.8 to 240.5
+     - 174.0 (``sld_data[72]`` hold) to 446.5 (``sld_valid`` setup)
+     - 174.0 to 247.7
    * - ``cfg_clk``
      - SS
-     - 148.7 (``reg_wdata[0]`` hold) to 2078.1 (``reg_addr[2]`` setup)
-     - 200.1 to 261.4
+     - 182.9 (``reg_wdata[1]`` hold) to 2136.1 (``reg_addr[3]`` setup)
+     - 225.0 to 263.0
    * - ``cfg_clk``
      - FF
-     - 100.8 (``reg_wdata[0]`` hold) to 2490.0 (``reg_addr[2]`` setup)
-     - 120.2 to 158.7
+     - 119.6 (``reg_wdata[1]`` hold) to 2546.9 (``reg_addr[1]`` setup)
+     - 132.9 to 158.5
 
 The table below gives the worst arc of each port group. Inputs show setup and hold, and outputs show clock-to-output
 at the 4 fF port load of the specification. The window columns give the range of ``R`` over which the group meets its
@@ -116,101 +118,101 @@ budget.
    * - ``tin_`` inputs (118)
      - ``clk``
      - 450
-     - setup -77.0, hold 232.7
-     - 240.7 to 597.0
-     - setup -64.5, hold 149.8
-     - 157.8 to 584.5
+     - setup -92.3, hold 251.2
+     - 259.2 to 612.3
+     - setup -72.4, hold 163.6
+     - 171.6 to 592.4
    * - ``tin_ready``
      - ``clk``
      - 450
-     - 520.7
-     - from 0.7
-     - 302.1
-     - from -217.9
+     - 568.0
+     - from 48.0
+     - 326.0
+     - from -194.0
    * - ``tout_`` outputs (118)
      - ``clk``
      - 650
-     - 539.9
-     - from 219.9
-     - 303.9
-     - from -16.1
+     - 513.6
+     - from 193.6
+     - 303.8
+     - from -16.2
    * - ``tout_strobe``
      - ``clk``
      - 650
-     - setup -189.9, hold 221.0
-     - 229.0 to 509.9
-     - setup -115.6, hold 135.8
-     - 143.8 to 435.6
+     - setup -221.4, hold 256.7
+     - 264.7 to 541.4
+     - setup -129.1, hold 152.5
+     - 160.5 to 449.1
    * - ``sld_`` inputs (140)
      - ``clk``
      - 550
-     - setup 7.4, hold 232.6
-     - 240.6 to 412.6
-     - setup 5.9, hold 149.2
-     - 157.2 to 414.1
+     - setup -30.2, hold 252.8
+     - 260.8 to 450.2
+     - setup -26.5, hold 166.0
+     - 174.0 to 446.5
    * - ``sld_ready``
      - ``clk``
      - 550
-     - 600.7
-     - from 180.7
-     - 347.6
-     - from -72.4
+     - 622.2
+     - from 202.2
+     - 358.0
+     - from -62.0
    * - ``reg_`` inputs (42)
      - ``cfg_clk``
      - 2000
-     - setup 891.9, hold 140.7
-     - 148.7 to 2078.1
-     - setup 480.0, hold 92.8
-     - 100.8 to 2490.0
+     - setup 833.9, hold 174.9
+     - 182.9 to 2136.1
+     - setup 423.1, hold 111.6
+     - 119.6 to 2546.9
    * - ``reg_`` outputs (33)
      - ``cfg_clk``
      - 2000
-     - 462.4
-     - from -2507.6
-     - 260.1
-     - from -2709.9
+     - 431.8
+     - from -2538.2
+     - 247.8
+     - from -2722.2
    * - ``rst_n``
      - ``clk``
      - 400
-     - setup -161.2, hold 194.2
-     - 202.2 to 731.2
-     - setup -114.5, hold 134.2
-     - 142.2 to 684.5
+     - setup -209.5, hold 248.9
+     - 256.9 to 779.5
+     - setup -141.9, hold 162.6
+     - 170.6 to 711.9
    * - ``cfg_rst_n``
      - ``cfg_clk``
      - 2000
-     - setup -100.0, hold 127.5
-     - 135.5 to 3070.0
-     - setup -71.5, hold 88.8
-     - 96.8 to 3041.5
+     - setup -140.4, hold 168.3
+     - 176.3 to 3110.4
+     - setup -92.6, hold 110.0
+     - 118.0 to 3062.6
    * - ``scan_in`` 0 to 10
      - ``clk``
      - 400
-     - setup -144.8, hold 216.2
-     - 224.2 to 714.8
-     - setup -107.3, hold 146.2
-     - 154.2 to 677.3
+     - setup -177.3, hold 262.4
+     - 270.4 to 747.3
+     - setup -120.1, hold 161.5
+     - 169.5 to 690.1
    * - ``scan_out`` 0 to 10
      - ``clk``
      - 400
-     - 522.8
-     - from -47.2
-     - 304.5
-     - from -265.5
+     - 550.1
+     - from -19.9
+     - 330.5
+     - from -239.5
    * - ``scan_in`` 11 to 15
      - ``cfg_clk``
      - 2000
-     - setup -65.5, hold 128.8
-     - 136.8 to 3035.5
-     - setup -56.7, hold 86.8
-     - 94.8 to 3026.7
+     - setup -112.9, hold 162.4
+     - 170.4 to 3082.9
+     - setup -75.4, hold 106.3
+     - 114.3 to 3045.4
    * - ``scan_out`` 11 to 15
      - ``cfg_clk``
      - 2000
-     - 418.3
-     - from -2551.7
-     - 241.1
-     - from -2728.9
+     - 396.4
+     - from -2573.6
+     - 228.1
+     - from -2741.9
 
 The scan figures are those of the functional view, in which ``scan_en`` and ``scan_mode`` are held at 0.
 

@@ -238,3 +238,33 @@ macros. The record column names the file in this folder that tells the story of 
      - 1,271 after two iterations
      - 49 cells added
      - ``08_closure.rst``
+   * - clean run, ECO round routing only the changed nets (``704ff7d``)
+     - 5
+     - 7_eco, hand-off views
+     - +0.4
+     - 0.0
+     - +2.2
+     - 0
+     - 0 in the router's view; 5 corner spacing markers in sign-off's routing check
+     - 49 cells added, 270 nets routed again
+     - ``09_routed_eco.rst``
+   * - clean run, whole sign-off on that 7_eco (stopped before faults)
+     - 5
+     - GDS, sign-off without faults
+     - every slack item passed
+     -
+     - every slack item passed
+     - 0
+     - 5 (routing check)
+     - views check 69 of 69
+     - ``09_routed_eco.rst``
+   * - clean run, ECO round with checked passes (``b6c5c96``)
+     - 5
+     - 7_eco pass 4 (stopped)
+     -
+     -
+     -
+     -
+     - false single-net markers on one net in every pass
+     - 270, 10, 5 nets routed in passes 1 to 3
+     - ``09_routed_eco.rst``

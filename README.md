@@ -16,9 +16,13 @@ The RTL is frozen at `LANES` = 5 with a latency of 10 cycles, equal in every mod
 die of 166.752 x 233.453 um (core 158.112 x 221.400 um). A clean `make` at 8 threads from a fresh clone built it from synthesis to the routed
 layout `6_final` with no routing violation (`runs/08_closure.rst`). Sign-off of that layout is open: setup misses by
 4.0 ps on one endpoint, hold by 2.4 ps on five, and 12 clock-gate test-enable pins exceed the slew limit. The ECO
-round repairs all three on the routed database, but its detailed route reroutes the whole block and had not finished,
-so the release layout `7_eco`, its hand-off views and a passing sign-off are still to come (Open items). The SRAMs have typical-only timing views and no
-layout, so every figure that rests on them is an estimate.
+round (`make eco`) repairs them on the routed database and routes only the nets that it changed, holding every
+other net's wiring as it is (`runs/09_routed_eco.rst`). Its first release layout `7_eco` passed every sign-off check
+of the slack, electrical, timing, layout and function groups but one: the routing check found five M2 corner
+spacing markers between routed and held nets, which the router does not check. The round now checks each pass and
+routes the nets of its markers again; its run on the clean build, and the release sign-off that follows, are still
+open (Open items). The SRAMs have typical-only timing views and no layout, so every figure that rests on them is an
+estimate.
 
 ## Targets and results
 
@@ -75,7 +79,7 @@ OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout with its Python module (`$
 |---|---|
 | `make place` | Synthesis, floorplan, power grid, scan flops, global placement, chain stitching, repair, detailed placement |
 | `make cts route final` | Clock tree, global and detailed routing, fill, final database (`6_final`), DEF, netlist and GDS |
-| `make eco` | The scripted ECO round on `6_final`, which writes the release layout `7_eco` (database, DEF, netlist, SPEF, GDS) |
+| `make eco` | The scripted ECO round on `6_final`: repair on the routed database, a detailed route of the changed nets only with every other net held as fixed wiring, a check of each pass, and the release layout `7_eco` (database, DEF, netlist, SPEF, GDS) |
 | `make handoff` | LEF, Liberty at SS and FF (one session a corner), SPEF, SDC per mode, netlist and GDS of `7_eco` in `build/smap/handoff/` |
 | `make views` | Copies the LEF, both Liberty files and both SDC files from the hand-off into `views/`, which is committed |
 | `make signoff` | Everything above but `views`, then `signoff run signoff/smap.toml $(SIGNOFF_FLAGS)` and the project's own checks |
@@ -134,11 +138,13 @@ Weaknesses known to us:
 
 - The SRAMs have only a typical Liberty view and no layout, so timing through them, their power and the drop are
   estimates, and DRC and LVS take them as black boxes.
-- The ECO round's routed repair mends the clean layout's misses in its own view (1 slew buffer, 48 hold buffers, 15
-  cells resized), but its detailed route then works on the whole block, because the global router gives every net
-  new guides, and it had not converged after 75 minutes (1,464, 1,271, 1,269 violations). A repair that reroutes
-  only the changed nets is not written, so the release layout `7_eco`, its hand-off views, their `[[rebuilt]]`
-  entries and a `--release` run are still to come (`runs/08_closure.rst`).
+- The ECO round mends the clean layout's misses (1 slew buffer, 48 hold buffers, 13 cells swapped or sized) and
+  routes only the changed nets, 270 of 58,661, with the rest held as fixed wiring. The router does not check corner
+  spacing against the held wires, so the round checks each pass with the router's checker and routes the nets of
+  its markers again, up to five passes; whether the passes settle on the clean run, and the release sign-off after
+  them, are open. The worst setup slack after the round is +0.4 ps in its own view.
+- The route stage's `repair_design` runs with `scan_mode` under case analysis, so the `scan_mode` tree is not
+  repaired after global routing, and its far branch breaks the slew limit once routed. The ECO round mends it.
 - `signoff/pending` holds the misses of the clean layout: setup -4.0 ps on one endpoint, hold -2.4 ps on five,
   12 clock-gate test-enable pins over the slew limit, the add stage at -4.0 ps, and the views check, which cannot
   run without `7_eco`.
