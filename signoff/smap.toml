@@ -48,6 +48,28 @@ scheme = "qualified"
 from = ["transfer_shift[*]_reg", "transfer_mode[*]_reg", "transfer_ru_map[*]_reg", "transfer_clear_sticky_reg", "transfer_discard_load_reg"]
 reason = "the transfer register changes only when a request starts, and the core copies it into the armed settings only while the synchronized request is high"
 
+# HAND-OFF VIEWS
+# The views committed in views/ (make views) must equal the ones that make handoff rebuilds from the release layout.
+[[rebuilt]]
+committed = "views/smap.lef"
+built = "$build/handoff/smap.lef"
+
+[[rebuilt]]
+committed = "views/smap_ss.lib"
+built = "$build/handoff/smap_ss.lib"
+
+[[rebuilt]]
+committed = "views/smap_ff.lib"
+built = "$build/handoff/smap_ff.lib"
+
+[[rebuilt]]
+committed = "views/smap_func.sdc"
+built = "$build/handoff/smap_func.sdc"
+
+[[rebuilt]]
+committed = "views/smap_shift.sdc"
+built = "$build/handoff/smap_shift.sdc"
+
 # POWER
 # The sustained direct-mode run gives the activity, over its traffic window only. The specification's targets are
 # at SS, so the drop is judged there, where the supply is lowest.
