@@ -34,10 +34,9 @@ five files to the Interface document and to the targets of the specification.
        register nearest the mean clock arrival as its reference pin, so these files serve timing of the netlist with
        its SPEF, not of the Liberty model.
 
-The figures in the rest of this section come from ``make handoff`` on the clean run's first ``7_eco`` (commit
-``704ff7d``), read by ``python3 checks/views.py build/smap/handoff`` (69 passed, 0 failed). That layout failed
-sign-off's routing check on five corner spacing markers, which the later passes of the ECO round reroute, so the
-figures are to be renewed from the release views.
+The figures in the rest of this section come from the release views in ``views/``, written by ``make handoff`` on
+the release run's ``7_eco`` (``runs/09_routed_eco.rst``) and read by ``python3 checks/views.py views`` (69 passed,
+0 failed). The views of the clean run's first ``7_eco`` gave the same figures.
 
 Every arc in the Liberty files counts from our clock pin. A setup or hold value has the insertion delay of the
 capturing register taken off, and a clock-to-output value includes that of the launching register. The model has no

@@ -187,16 +187,71 @@ below took the ECO round from ``15af985``.
 Release run
 -----------
 
-A fresh clone of ``704ff7d`` in an empty build folder under /var/cache started ``make signoff THREADS=8`` and took
-the later commits ``b6c5c96`` and ``15af985`` (ECO scripts and documents only) before its ECO round began. Its
-synthesis to detailed routing repeated the clean run's figures (route iterations 14,910 and 2,458 violations, as
-in ``runs/08_closure.rst``). Its ECO round, hand-off views and sign-off are not recorded here yet.
+A fresh clone of ``704ff7d`` in an empty build folder under /var/cache ran ``make signoff THREADS=8
+SIGNOFF_FLAGS="-j 4 --release"``. It took the later commits ``b6c5c96`` and ``15af985``, which changed only the ECO
+round's scripts, the Makefile's list of the round's inputs and documents, before its ECO round began. Its stages
+repeated the clean run's figures exactly (route iterations 14,910 and 2,458 violations; ``route: setup WNS -4.0 ps,
+TNS -4.0 ps, hold WNS -5.2 ps``; the same misses before the round). Stage times, on a machine shared with the clean
+run's trials and CI:
 
-What was not run or remains open
---------------------------------
+.. list-table::
+   :header-rows: 1
 
-- The route stage's ``repair_design`` runs with ``scan_mode`` under case analysis, so the ``scan_mode`` tree is not
-  repaired after global routing and its far branch breaks the slew limit once routed. The ECO round mends it; the
-  route stage is unchanged, since changing it would route the block again.
-- The round makes one pass. A miss that its own reroute creates is reported by the last session and by sign-off,
-  and would need a second round on ``7_eco``, which is not written.
+   * - Stage
+     - Time (s)
+   * - synthesis, floorplan, power grid, scan, global placement, stitching, repair, detailed placement
+     - 1,594
+   * - clock tree
+     - 697
+   * - route
+     - 9,671
+   * - final
+     - 465
+   * - ECO round
+     - 3,148
+   * - hand-off views (four sessions)
+     - about 500
+
+The ECO round::
+
+  eco: 49 cells added, 62 cells new, swapped or moved, 137 nets to route again
+  eco_route: pass 1, 270 nets routed with 0 violations, 56 boxes to check, in 1246 s
+  eco_check: pass 1, 56 tiles, 495 markers, 6 between a routed and a held net, 10 nets to route again
+  eco_route: pass 2, 10 nets routed with 0 violations, 15 boxes to check, in 332 s
+  eco_check: pass 2, 15 tiles, 161 markers, 2 between a routed and a held net, 4 nets to route again
+  eco_route: pass 3, 4 nets routed with 0 violations, 6 boxes to check, in 124 s
+  eco_check: pass 3, 6 tiles, 43 markers, 0 between a routed and a held net, 0 nets to route again
+  eco: setup WNS 0.4 ps, TNS 0.0 ps, hold WNS 2.2 ps
+  eco: after the round 0 setup and 0 hold endpoints below 0 ps, 0 slew or capacitance misses
+
+(Pass 1's six markers are the five of sign-off and the same corner spacing seen from two tiles.) 277 nets were
+routed again in all; the other 58,384 nets' DEF entries equal ``6_final``'s.
+
+The run was stopped when its sign-off began, so that the views could be committed first. A ``make views`` in that
+build then started the ECO round again, because the Makefile's list of the round's inputs had grown by
+``eco_check.tcl`` after the round had run with it, which rewrote the round's stamp; it was stopped before the
+round's last session, and ``7_eco`` and the hand-off views are those of the run above. The views were copied into
+``views/`` by hand (what ``make views`` does) and committed in ``6478e00``. A further ``make`` in that build folder
+would run the round again.
+
+On that build, at ``6478e00``:
+
+- ``python3 checks/views.py views``: 69 passed, 0 failed (the committed views equal the built ones).
+- ``checks/stage_slack.tcl`` on ``7_eco``: multiply 9.2, add 0.4, rotate 72.6, round 44.8 ps, all within 0 to
+  150 ps.
+- ``signoff run signoff/smap.toml --only routing,rebuilt -j 2 --out build/so_routing``: ``PASS rebuilt 5 of 5
+  items passed``; its routing check had not finished when this record was written.
+- ``signoff run signoff/smap.toml --only slack,electrical -j 4 --out build/so_slack``: ``PASS electrical 13 of 13
+  items passed``, ``PASS slack 36 of 36 items passed``. Setup at SS +0.44 ps (func, ``partial_real[30]``),
+  +622.9 ps (shift); at TT +155.3 and +734.0 ps; at FF +205.6 and +794.6 ps. Hold +14.3 ps at SS, +9.2 ps at TT
+  and +2.2 ps at FF (``u_pipe.u_xbar.sts[74]_reg/D``), equal in both modes. These equal the round's own view.
+
+What was not run
+----------------
+
+- The whole sign-off and the ``--release`` run on the release build: the session ended first. The whole sign-off
+  of the first ``7_eco`` (above) is the latest one, and the release layout differs from it only in the nets that
+  passes 2 and 3 routed again (10 and 4).
+- ``checks/run_all.sh`` as a whole on the release build; its stage slack and views checks were run alone.
+- The route stage's repair of the ``scan_mode`` tree, a second ECO round on ``7_eco``, and a chain order that
+  follows the clock gates.

@@ -268,3 +268,13 @@ macros. The record column names the file in this folder that tells the story of 
      - false single-net markers on one net in every pass
      - 270, 10, 5 nets routed in passes 1 to 3
      - ``09_routed_eco.rst``
+   * - release run, fresh clone, ``make signoff`` to the hand-off views (``15af985`` for the ECO round)
+     - 5
+     - 7_eco, hand-off views, sign-off's slack, electrical, routing and rebuilt checks alone
+     - +0.4
+     - 0.0
+     - +2.2
+     - 0
+     - 0 in the router's view after 3 passes; sign-off's routing check not finished
+     - 277 nets routed again, 49 cells added
+     - ``09_routed_eco.rst``

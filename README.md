@@ -17,11 +17,13 @@ die of 166.752 x 233.453 um (core 158.112 x 221.400 um). A clean `make` at 8 thr
 layout `6_final` with no routing violation (`runs/08_closure.rst`). Sign-off of that layout is open: setup misses by
 4.0 ps on one endpoint, hold by 2.4 ps on five, and 12 clock-gate test-enable pins exceed the slew limit. The ECO
 round (`make eco`) repairs them on the routed database and routes only the nets that it changed, holding every
-other net's wiring as it is (`runs/09_routed_eco.rst`). Its first release layout `7_eco` passed every sign-off check
-of the slack, electrical, timing, layout and function groups but one: the routing check found five M2 corner
-spacing markers between routed and held nets, which the router does not check. The round now checks each pass and
-routes the nets of its markers again; its run on the clean build, and the release sign-off that follows, are still
-open (Open items). The SRAMs have typical-only timing views and no layout, so every figure that rests on them is an
+other net's wiring as it is (`runs/09_routed_eco.rst`). Its first `7_eco` passed every check of a whole sign-off
+that ran (all but the faults check) except routing: five M2 corner spacing markers between routed and held nets,
+which the router does not check. The round now checks each pass with the router's checker and routes the nets of
+its markers again. In the release run, a fresh clone built with `make signoff THREADS=8`, the passes settled after
+three (270, 10 and 4 nets), and the round ended with setup +0.4 ps, hold +2.2 ps and no slew or capacitance miss in
+its own view. The hand-off views of that layout are committed in `views/`. The whole sign-off and the `--release`
+run of the release layout were not run before the session ended, so the block is not signed off (Open items). The SRAMs have typical-only timing views and no layout, so every figure that rests on them is an
 estimate.
 
 ## Targets and results
@@ -29,13 +31,15 @@ estimate.
 Each figure names the check that gave it. "Sign-off" is the whole `signoff run signoff/smap.toml -D stage=6_final
 -j 4 --record` on the clean run's routed layout `6_final` at commit 1aa70b9, with the rows of `signoff/pending`
 (figures in `runs/signoff.csv`, record in `runs/08_closure.rst`). "Own checks" is `checks/run_all.sh build/smap 6_final`
-on the same build. All at `LANES` = 5. Rows that miss are in bold.
+on the same build. Rows that name `7_eco` come from the release run's ECO layout at commit 6478e00, through the
+single checks named (`runs/09_routed_eco.rst`); the whole sign-off of that layout was not run. All at `LANES` = 5.
+Rows that miss are in bold.
 
 | Target (specification) | Required | Measured | Run |
 |---|---|---|---|
-| **Core clock at SS, 0.63 V, 100 C, 5% OCV** | 1.0 GHz, setup slack >= 0 | -4.0 ps (func), +622.9 ps (shift) | sign-off, slack |
-| Setup at TT and FF | >= 0 | TT +155.5 ps, FF +205.8 ps (func); TT +734.0 ps, FF +794.6 ps (shift) | sign-off, slack |
-| **Hold at SS, TT and FF** | >= 0 | SS +4.4 ps, TT +2.9 ps, FF -2.4 ps, equal in both modes | sign-off, slack |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz, setup slack >= 0 | `7_eco`: +0.4 ps (func), +622.9 ps (shift); `6_final`: -4.0 ps | sign-off, slack (`--only slack,electrical` on `7_eco`) |
+| Setup at TT and FF | >= 0 | `7_eco`: TT +155.3 ps, FF +205.6 ps (func); TT +734.0 ps, FF +794.6 ps (shift) | sign-off, slack (`--only` on `7_eco`) |
+| Hold at SS, TT and FF | >= 0 | `7_eco`: SS +14.3 ps, TT +9.2 ps, FF +2.2 ps, equal in both modes; `6_final`: FF -2.4 ps | sign-off, slack (`--only` on `7_eco`) |
 | Configuration clock | 200 MHz, asynchronous | 5.0 ns in the SDC, every crossing bounded by 1.0 ns | sign-off, sdc, constrained, exceptions, crossings |
 | Uncertainty | 30 ps setup, 8 ps hold | as required in the SDC | sign-off, sdc |
 | Port budgets | tin 450, tout 650, sld 550, reg 2000 ps | as required, through `at_mean_arrival`; port registers within the clocks check's bound at every corner | sign-off, sdc, clocks |
@@ -45,7 +49,7 @@ on the same build. All at `LANES` = 5. Rows that miss are in bold.
 | Starting utilization | 54% | 54.34% at floorplan at the frozen outline, 58.8% of the core with cells, taps and macros after routing | floorplan stage, sign-off placement |
 | Clock slew | at most 60 ps at TT | 44.5 ps worst | sign-off, clocks |
 | Static IR drop | at most 3% per rail | 2.50% (15.8 mV) worst rail, at 70.9 mW (estimate: SRAM power from the specification's figures) | sign-off, ir, power |
-| **Per-stage setup slack** | 0 to 150 ps after routing | multiply 1.4, **add -4.0**, rotate 72.6, round 44.8 ps | own checks, `checks/stage_slack.tcl` |
+| Per-stage setup slack | 0 to 150 ps after routing | `7_eco`: multiply 9.2, add 0.4, rotate 72.6, round 44.8 ps (`6_final`: add -4.0) | own checks, `checks/stage_slack.tcl` on the release run's `7_eco` |
 | Latency | 10 cycles, equal in every mode (frozen) | 10 to 10 over the 12 bench runs and every mode change | sign-off, bench, goals |
 | Throughput | at least 151 Mtones/s | 249.2 Mtones/s | sign-off, `test=workload` |
 | Size | about 50,000 cells | 49,750 synthesized (45,666 without buffers and ties) | sign-off, size |
@@ -55,8 +59,8 @@ on the same build. All at `LANES` = 5. Rows that miss are in bold.
 | Planted faults | each caught | 22 of 22 | sign-off, faults |
 | Gate-level simulation | every run on both netlists | 24 of 24 | sign-off, gatesim |
 | DRC, LVS, routing | clean | 0 violations, LVS and routing pass, SRAMs as black boxes; the kit has no antenna rules | sign-off, drc, lvs, routing |
-| Slew, capacitance, fanout | within Liberty and SDC limits | **12 clock-gate SE pins on the `scan_mode` net over the 320 ps slew limit, worst 468.5 ps** | sign-off, electrical |
-| Hand-off views | LEF, Liberty SS and FF, SDC per mode, checked | **not written from the clean run** (no `7_eco`) | own checks, views |
+| Slew, capacitance, fanout | within Liberty and SDC limits | `7_eco`: 13 of 13 items pass; `6_final`: 12 clock-gate SE pins on the `scan_mode` net over the 320 ps slew limit | sign-off, electrical (`--only` on `7_eco`) |
+| Hand-off views | LEF, Liberty SS and FF, SDC per mode, checked | committed in `views/` from the release run's `7_eco`: 69 of 69 view checks, 5 of 5 rebuilt items | own checks, views; sign-off, rebuilt (`--only`) |
 
 ## Documents
 
@@ -123,6 +127,8 @@ Each of these was seen failing once on a bad input, which it can plant itself:
 | the bench | one bit flipped in an expected-output vector | `packet 0 output tone 100 mismatch`, `BENCH FAIL` |
 | bench runs `apply_race`, `steer_lock`, `steer_reset`, `core_reset` | the RTL of bf3fd2c (no load protection, first-word marker, synchronous reset assertion or drop after a core reset), in a scratch copy | `sld_ready high while the load set is complete or there is none`, `packet 1 output tone 0 mismatch`, `tin_ready fell at edge 1 of the core reset, before the ready reset`, `packet 2 output tone 0 mismatch` |
 | sign-off's faults check | 22 patches in `tests/faults/`, one per serious design review row (R7 twice) and per later bench case | each caught by a bench run or `checks/reset_sync.sh`, 22 of 22 on the clean run's `6_final` |
+| `flow/scripts/eco_check.tcl` | the first `7_eco` of the clean run, whose routing sign-off failed | the same five M2 corner spacing markers that sign-off's routing check gave, `5 on routed nets, 10 nets to route again` |
+| `flow/scripts/eco_finish.tcl` | a trial ECO layout with 37 nets left without wires | `the ECO layout has unrouted nets` |
 | the model's self-test | rounding, rotation direction and Alamouti sign broken in a copy | 2 to 7 tests fail |
 
 ## Open items
@@ -138,16 +144,18 @@ Weaknesses known to us:
 
 - The SRAMs have only a typical Liberty view and no layout, so timing through them, their power and the drop are
   estimates, and DRC and LVS take them as black boxes.
+- The whole sign-off and `signoff run signoff/smap.toml --release` of the release layout are not run. What ran on
+  it is listed in `runs/09_routed_eco.rst` (views, stage slack, and sign-off's routing, rebuilt, slack and
+  electrical checks alone). `signoff/pending` is empty.
 - The ECO round mends the clean layout's misses (1 slew buffer, 48 hold buffers, 13 cells swapped or sized) and
-  routes only the changed nets, 270 of 58,661, with the rest held as fixed wiring. The router does not check corner
-  spacing against the held wires, so the round checks each pass with the router's checker and routes the nets of
-  its markers again, up to five passes; whether the passes settle on the clean run, and the release sign-off after
-  them, are open. The worst setup slack after the round is +0.4 ps in its own view.
+  routes only the changed nets, with the rest held as fixed wiring. The router does not check corner spacing
+  against the held wires, so the round checks each pass with the router's checker and routes the nets of its
+  markers again (three passes in the release run). The worst setup slack after the round is +0.4 ps, at the add
+  stage, in its own view.
+- A later `make views` in the release build ran the ECO round again, because the Makefile's list of its inputs grew
+  after the round had run; it was stopped, and the views were copied by hand (`runs/09_routed_eco.rst`).
 - The route stage's `repair_design` runs with `scan_mode` under case analysis, so the `scan_mode` tree is not
   repaired after global routing, and its far branch breaks the slew limit once routed. The ECO round mends it.
-- `signoff/pending` holds the misses of the clean layout: setup -4.0 ps on one endpoint, hold -2.4 ps on five,
-  12 clock-gate test-enable pins over the slew limit, the add stage at -4.0 ps, and the views check, which cannot
-  run without `7_eco`.
 - The route and final stages read their SPEF once for both corners, which times hold at FF about 1.3 ps worse than
   sign-off. The ECO round and sign-off agree.
 - About 6,100 hold buffers follow the tree, 3,700 of them at scan inputs, because chains stitched by place join
