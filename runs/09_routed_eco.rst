@@ -240,7 +240,8 @@ On that build, at ``6478e00``:
 - ``checks/stage_slack.tcl`` on ``7_eco``: multiply 9.2, add 0.4, rotate 72.6, round 44.8 ps, all within 0 to
   150 ps.
 - ``signoff run signoff/smap.toml --only routing,rebuilt -j 2 --out build/so_routing``: ``PASS rebuilt 5 of 5
-  items passed``; its routing check had not finished when this record was written.
+  items passed``, ``PASS routing 6 of 6 items passed`` (902 s): no router marker, no open, short or wire outside
+  the die.
 - ``signoff run signoff/smap.toml --only slack,electrical -j 4 --out build/so_slack``: ``PASS electrical 13 of 13
   items passed``, ``PASS slack 36 of 36 items passed``. Setup at SS +0.44 ps (func, ``partial_real[30]``),
   +622.9 ps (shift); at TT +155.3 and +734.0 ps; at FF +205.6 and +794.6 ps. Hold +14.3 ps at SS, +9.2 ps at TT

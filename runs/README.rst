@@ -275,6 +275,6 @@ macros. The record column names the file in this folder that tells the story of 
      - 0.0
      - +2.2
      - 0
-     - 0 in the router's view after 3 passes; sign-off's routing check not finished
+     - 0 after 3 passes; sign-off's routing check 6 of 6
      - 277 nets routed again, 49 cells added
      - ``09_routed_eco.rst``

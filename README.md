@@ -58,7 +58,7 @@ Rows that miss are in bold.
 | Mutants | 85% and 70% caught | 100% and 100% | sign-off, mutants |
 | Planted faults | each caught | 22 of 22 | sign-off, faults |
 | Gate-level simulation | every run on both netlists | 24 of 24 | sign-off, gatesim |
-| DRC, LVS, routing | clean | 0 violations, LVS and routing pass, SRAMs as black boxes; the kit has no antenna rules | sign-off, drc, lvs, routing |
+| DRC, LVS, routing | clean | `7_eco`: routing 6 of 6 (no router marker, open or short); `6_final`: 0 DRC violations, LVS and routing pass, SRAMs as black boxes; the kit has no antenna rules | sign-off, routing (`--only` on `7_eco`); drc, lvs on `6_final` |
 | Slew, capacitance, fanout | within Liberty and SDC limits | `7_eco`: 13 of 13 items pass; `6_final`: 12 clock-gate SE pins on the `scan_mode` net over the 320 ps slew limit | sign-off, electrical (`--only` on `7_eco`) |
 | Hand-off views | LEF, Liberty SS and FF, SDC per mode, checked | committed in `views/` from the release run's `7_eco`: 69 of 69 view checks, 5 of 5 rebuilt items | own checks, views; sign-off, rebuilt (`--only`) |
 
@@ -145,8 +145,9 @@ Weaknesses known to us:
 - The SRAMs have only a typical Liberty view and no layout, so timing through them, their power and the drop are
   estimates, and DRC and LVS take them as black boxes.
 - The whole sign-off and `signoff run signoff/smap.toml --release` of the release layout are not run. What ran on
-  it is listed in `runs/09_routed_eco.rst` (views, stage slack, and sign-off's routing, rebuilt, slack and
-  electrical checks alone). `signoff/pending` is empty.
+  it is listed in `runs/09_routed_eco.rst`: views, stage slack, and sign-off's routing, rebuilt, slack and
+  electrical checks alone, all passing. DRC, LVS, IR drop, power, faults and the function checks ran on the first
+  `7_eco` or on `6_final`, not on the release layout. `signoff/pending` is empty.
 - The ECO round mends the clean layout's misses (1 slew buffer, 48 hold buffers, 13 cells swapped or sized) and
   routes only the changed nets, with the rest held as fixed wiring. The router does not check corner spacing
   against the held wires, so the round checks each pass with the router's checker and routes the nets of its
