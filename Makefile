@@ -105,12 +105,15 @@ views: handoff
 
 # SIGN-OFF
 # The whole sign-off: every stage to GDS and the hand-off views, the signoff command, then the project's own checks.
-# SIGNOFF_FLAGS passes options to the signoff command, such as --record after a change that moves its figures.
+# SIGNOFF_FLAGS passes options to the signoff command, such as --record after a change that moves its figures, or
+# --release. The command takes the two in separate runs. The own checks run whatever sign-off gave, and the target
+# fails unless the signoff command exited with 0.
 SIGNOFF_FLAGS ?=
 signoff: final eco handoff
 	signoff run signoff/smap.toml $(SIGNOFF_FLAGS); echo "signoff exit $$?" > $(BUILD_DIR)/signoff.status
 	checks/run_all.sh $(BUILD_DIR)
 	@cat $(BUILD_DIR)/signoff.status
+	@grep -qx "signoff exit 0" $(BUILD_DIR)/signoff.status
 
 # CONTINUOUS INTEGRATION
 # Function checks on the sources, the flow through global placement with its own stops, the early sign-off on the
