@@ -34,9 +34,10 @@ five files to the Interface document and to the targets of the specification.
        register nearest the mean clock arrival as its reference pin, so these files serve timing of the netlist with
        its SPEF, not of the Liberty model.
 
-The figures in the rest of this section come from the release views in ``views/``, written by ``make handoff`` on
-the release run's ``7_eco`` (``runs/09_routed_eco.rst``) and read by ``python3 checks/views.py views`` (69 passed,
-0 failed). The views of the clean run's first ``7_eco`` gave the same figures.
+The figures in the rest of this section come from the release views in ``views/`` of version 1.0. The release run
+of ``runs/10_release.rst`` (commit ``de83a3b``, ``make signoff`` from a fresh clone) rebuilt them from its ``7_eco``.
+Sign-off's rebuilt check found the committed files equal to the rebuilt ones (5 of 5), and ``checks/views.py`` passed
+the rebuilt files (69 passed, 0 failed).
 
 Every arc in the Liberty files counts from our clock pin. A setup or hold value has the insertion delay of the
 capturing register taken off, and a clock-to-output value includes that of the launching register. The model has no
@@ -218,6 +219,12 @@ The scan figures are those of the functional view, in which ``scan_en`` and ``sc
 No port path starts or ends at an SRAM, so none of the figures above rests on the typical-only SRAM views. The
 internal paths through the SRAMs do, and the block's own timing figures for them are estimates.
 
+The block's own margins are thin. At sign-off of the release layout, setup at SS is +0.44 ps (the add stage) and
+hold at FF +2.2 ps (``u_pipe.u_xbar.sts[74]_reg/D``). A chip-level timing run that reads the block flat, with its netlist and SPEF, may find
+hold inside the block a few ps worse than the block alone did, from the chip's clock at our pin and its own
+parasitics at the boundary. The block keeps no margin for that, so such a run must time the block's internal hold
+paths too, not only the Liberty model.
+
 Clocks and resets
 -----------------
 
@@ -291,9 +298,10 @@ The block's supplies are the M9 straps, which are its pins. M8 and M9 carry only
 M1 to M7. The static drop limit of 3% per rail is the block's own, and the chip's bump and package drop comes on top
 of it. The drop was analysed with 5 mW in each 256x128 macro and 7 mW in each 2048x39 macro.
 
-On the clean run's ``6_final`` sign-off gave 70.9 mW at SS over the workload's traffic window (51.0 mW of it in the
-SRAMs, 3.3 mW in the clock tree) and a static drop of 2.25% (14.2 mV) on VDD and 2.50% (15.8 mV) on VSS, both
-estimates because the SRAM power is the specification's figure.
+On the release layout ``7_eco`` (``runs/10_release.rst``) sign-off gave 70.9 mW at SS over the workload's traffic
+window (51.0 mW of it in the SRAMs, 3.3 mW in the clock tree, 1.6 mW leakage) and a static drop of 2.25% (14.2 mV)
+on VDD and 2.50% (15.8 mV) on VSS, both at the same SRAM, ``u_steer.gen_row[3].u_ram``. Both are estimates,
+because the SRAM power is the specification's figure.
 
 SRAM views
 ----------

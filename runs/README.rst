@@ -278,3 +278,13 @@ macros. The record column names the file in this folder that tells the story of 
      - 0 after 3 passes; sign-off's routing check 6 of 6
      - 277 nets routed again, 49 cells added
      - ``09_routed_eco.rst``
+   * - release run of version 1.0, fresh clone of ``de83a3b``, ``make signoff`` with ``--release --record``
+     - 5
+     - 7_eco, hand-off views, whole sign-off (SIGNOFF PASS), own checks
+     - +0.44
+     - 0.0
+     - +2.2
+     - 0
+     - 0 (sign-off's drc, lvs and routing)
+     - 49 cells added in the ECO round, 277 nets routed again
+     - ``10_release.rst``

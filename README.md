@@ -9,58 +9,59 @@ steering store.
 
 ![Layout of smap](doc/layout.png)
 
-The picture shows the clean run's routed layout (`6_final.def`), drawn by `flow/scripts/picture.py`: STBC macros in
+The picture shows the release layout (`7_eco.def` of the release run), drawn by `make picture` (`flow/scripts/picture.py`): STBC macros in
 the west column, steering macros along the north edge, the tone pipeline in the centre.
 
 The RTL is frozen at `LANES` = 5 with a latency of 10 cycles, equal in every mode, and the outline is fixed at a
-die of 166.752 x 233.453 um (core 158.112 x 221.400 um). A clean `make` at 8 threads from a fresh clone built it from synthesis to the routed
-layout `6_final` with no routing violation (`runs/08_closure.rst`). Sign-off of that layout is open: setup misses by
-4.0 ps on one endpoint, hold by 2.4 ps on five, and 12 clock-gate test-enable pins exceed the slew limit. The ECO
-round (`make eco`) repairs them on the routed database and routes only the nets that it changed, holding every
-other net's wiring as it is (`runs/09_routed_eco.rst`). Its first `7_eco` passed every check of a whole sign-off
-that ran (all but the faults check) except routing: five M2 corner spacing markers between routed and held nets,
-which the router does not check. The round now checks each pass with the router's checker and routes the nets of
-its markers again. In the release run, a fresh clone built with `make signoff THREADS=8`, the passes settled after
-three (270, 10 and 4 nets), and the round ended with setup +0.4 ps, hold +2.2 ps and no slew or capacitance miss in
-its own view. The hand-off views of that layout are committed in `views/`. The whole sign-off and the `--release`
-run of the release layout were not run before the session ended, so the block is not signed off (Open items). The SRAMs have typical-only timing views and no layout, so every figure that rests on them is an
-estimate.
+die of 166.752 x 233.453 um (core 158.112 x 221.400 um).
+
+**Version 1.0**, signed off at commit cfb377b. Its release run (`runs/10_release.rst`) began as a fresh clone of
+de83a3b with an empty `build/`, where `make signoff THREADS=8` built everything from synthesis to the release layout
+`7_eco` and its hand-off views and passed the project's own checks. The commits after de83a3b change no input of any
+stage: at cfb377b, `make signoff THREADS=8 SIGNOFF_FLAGS="-j 12 --release"` in that build redid no stage, and
+sign-off gave
+
+    SIGNOFF PASS smap: 31 passed; not applicable: frozen, antenna, levels
+
+with `--release` and nothing pending. The routed layout `6_final` missed setup by 4.0 ps, hold by 2.4 ps and the
+slew limit on 12 clock-gate test enables; the scripted ECO round (`make eco`) mends them on the routed database,
+routes only the nets that it changed with every other net held as it is, and checks each pass with the router's
+checker (`runs/09_routed_eco.rst`). The SRAMs have typical-only timing views and no layout, so every figure that
+rests on them is an estimate.
 
 ## Targets and results
 
-Each figure names the check that gave it. "Sign-off" is the whole `signoff run signoff/smap.toml -D stage=6_final
--j 4 --record` on the clean run's routed layout `6_final` at commit 1aa70b9, with the rows of `signoff/pending`
-(figures in `runs/signoff.csv`, record in `runs/08_closure.rst`). "Own checks" is `checks/run_all.sh build/smap 6_final`
-on the same build. Rows that name `7_eco` come from the release run's ECO layout at commit 6478e00, through the
-single checks named (`runs/09_routed_eco.rst`); the whole sign-off of that layout was not run. All at `LANES` = 5.
-Rows that miss are in bold.
+Every figure comes from the release run of `runs/10_release.rst`. "Sign-off" is its `signoff run
+signoff/smap.toml -j 12 --release` on `7_eco` at commit cfb377b (the recorded figures in `runs/signoff.csv` come from
+its `--record` run on the same layout); "own checks" is its `checks/run_all.sh`. All at `LANES` = 5. No row misses.
 
 | Target (specification) | Required | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz, setup slack >= 0 | `7_eco`: +0.4 ps (func), +622.9 ps (shift); `6_final`: -4.0 ps | sign-off, slack (`--only slack,electrical` on `7_eco`) |
-| Setup at TT and FF | >= 0 | `7_eco`: TT +155.3 ps, FF +205.6 ps (func); TT +734.0 ps, FF +794.6 ps (shift) | sign-off, slack (`--only` on `7_eco`) |
-| Hold at SS, TT and FF | >= 0 | `7_eco`: SS +14.3 ps, TT +9.2 ps, FF +2.2 ps, equal in both modes; `6_final`: FF -2.4 ps | sign-off, slack (`--only` on `7_eco`) |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz, setup slack >= 0 | +0.44 ps (func, at `partial_real[30]` of the add stage), +622.9 ps (shift) | sign-off, slack |
+| Setup at TT and FF | >= 0 | TT +155.3 ps, FF +205.6 ps (func); TT +734.0 ps, FF +794.6 ps (shift) | sign-off, slack |
+| Hold at SS, TT and FF | >= 0 | SS +14.3 ps, TT +9.2 ps, FF +2.2 ps, equal in both modes | sign-off, slack |
 | Configuration clock | 200 MHz, asynchronous | 5.0 ns in the SDC, every crossing bounded by 1.0 ns | sign-off, sdc, constrained, exceptions, crossings |
 | Uncertainty | 30 ps setup, 8 ps hold | as required in the SDC | sign-off, sdc |
-| Port budgets | tin 450, tout 650, sld 550, reg 2000 ps | as required, through `at_mean_arrival`; port registers within the clocks check's bound at every corner | sign-off, sdc, clocks |
+| Port budgets | tin 450, tout 650, sld 550, reg 2000 ps | as required, through `at_mean_arrival`; port registers within the clocks check's bound at every corner (worst 28.4 ps of 50 at SS on `clk`) | sign-off, sdc, clocks |
 | Modes | func, shift at 100 MHz | both timed at SS, TT and FF | sign-off, slack |
 | Full scan | 16 chains, no clock mixing | 11 chains on clk, 5 on cfg_clk, all flushed | own checks, scan flush |
-| SLVT share | at most 32% of cells | 4.0% | own checks, `checks/vt_mix.tcl` |
-| Starting utilization | 54% | 54.34% at floorplan at the frozen outline, 58.8% of the core with cells, taps and macros after routing | floorplan stage, sign-off placement |
+| SLVT share | at most 32% of cells | 4.0% of the logic cells (2.7% with taps, fill and decaps) | own checks, `checks/vt_mix.tcl` |
+| Starting utilization | 54% | 54.34% at floorplan at the frozen outline | floorplan stage, own checks floorplan |
 | Clock slew | at most 60 ps at TT | 44.5 ps worst | sign-off, clocks |
-| Static IR drop | at most 3% per rail | 2.50% (15.8 mV) worst rail, at 70.9 mW (estimate: SRAM power from the specification's figures) | sign-off, ir, power |
-| Per-stage setup slack | 0 to 150 ps after routing | `7_eco`: multiply 9.2, add 0.4, rotate 72.6, round 44.8 ps (`6_final`: add -4.0) | own checks, `checks/stage_slack.tcl` on the release run's `7_eco` |
+| Static IR drop | at most 3% per rail | VDD 2.25% (14.2 mV), VSS 2.50% (15.8 mV), at the SRAMs' power from the specification (estimate) | sign-off, ir |
+| Power | (figure of the specification's grid plan) | 70.9 mW at SS over the workload's traffic window, 51.0 mW of it in the SRAMs (estimate), 3.3 mW in the clock tree, 1.6 mW leakage | sign-off, power |
+| Per-stage setup slack | 0 to 150 ps after routing | multiply 9.2, add 0.4, rotate 72.6, round 44.8 ps | own checks, `checks/stage_slack.tcl` |
 | Latency | 10 cycles, equal in every mode (frozen) | 10 to 10 over the 12 bench runs and every mode change | sign-off, bench, goals |
 | Throughput | at least 151 Mtones/s | 249.2 Mtones/s | sign-off, `test=workload` |
 | Size | about 50,000 cells | 49,750 synthesized (45,666 without buffers and ties) | sign-off, size |
-| Outline | die at most 38,929 um2 | 38929 um2 | sign-off, placement, goals |
-| Coverage | 90% of lines and branches | 99.8% of lines, 98.5% of branches | sign-off, coverage |
-| Mutants | 85% and 70% caught | 100% and 100% | sign-off, mutants |
+| Outline | die at most 38,929 um2 | 38,929 um2 | sign-off, placement, goals |
+| Coverage | 90% of lines and branches | 99.8% of lines (468 of 469), 98.5% of branches (262 of 266) | sign-off, coverage |
+| Mutants | 85% and 70% caught | 100% (30 of 30) and 100% (20 of 20) | sign-off, mutants |
 | Planted faults | each caught | 22 of 22 | sign-off, faults |
 | Gate-level simulation | every run on both netlists | 24 of 24 | sign-off, gatesim |
-| DRC, LVS, routing | clean | `7_eco`: routing 6 of 6 (no router marker, open or short); `6_final`: 0 DRC violations, LVS and routing pass, SRAMs as black boxes; the kit has no antenna rules | sign-off, routing (`--only` on `7_eco`); drc, lvs on `6_final` |
-| Slew, capacitance, fanout | within Liberty and SDC limits | `7_eco`: 13 of 13 items pass; `6_final`: 12 clock-gate SE pins on the `scan_mode` net over the 320 ps slew limit | sign-off, electrical (`--only` on `7_eco`) |
-| Hand-off views | LEF, Liberty SS and FF, SDC per mode, checked | committed in `views/` from the release run's `7_eco`: 69 of 69 view checks, 5 of 5 rebuilt items | own checks, views; sign-off, rebuilt (`--only`) |
+| DRC, LVS, routing | clean | 0 DRC violations on sign-off's draw of 82 of 408 windows; LVS 7 of 7 and routing 6 of 6 over the whole die; SRAMs as black boxes; the kit has no antenna rules | sign-off, drc, lvs, routing |
+| Slew, capacitance, fanout | within Liberty and SDC limits | 13 of 13 items | sign-off, electrical |
+| Hand-off views | LEF, Liberty SS and FF, SDC per mode, checked | committed in `views/`, equal to the rebuilt ones (5 of 5); 69 of 69 view checks on the rebuilt files | sign-off, rebuilt; own checks, views |
 
 ## Documents
 
@@ -86,10 +87,14 @@ OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout with its Python module (`$
 | `make eco` | The scripted ECO round on `6_final`: repair on the routed database, a detailed route of the changed nets only with every other net held as fixed wiring, a check of each pass, and the release layout `7_eco` (database, DEF, netlist, SPEF, GDS) |
 | `make handoff` | LEF, Liberty at SS and FF (one session a corner), SPEF, SDC per mode, netlist and GDS of `7_eco` in `build/smap/handoff/` |
 | `make views` | Copies the LEF, both Liberty files and both SDC files from the hand-off into `views/`, which is committed |
-| `make signoff` | Everything above but `views`, then `signoff run signoff/smap.toml $(SIGNOFF_FLAGS)` and the project's own checks |
+| `make signoff` | Everything above but `views`, then `signoff run signoff/smap.toml $(SIGNOFF_FLAGS)` and the project's own checks; fails unless the signoff command exits with 0. `--release` and `--record` go in separate runs |
 | `make ci` | The test command (below) |
 
-`build/` holds every result. Stages are redone when the content of their inputs changes. `THREADS` (default 8) pins
+Version 1.0 is rebuilt and signed off from a clean checkout of its commit with
+
+    make signoff THREADS=8 SIGNOFF_FLAGS="-j 12 --release"
+
+in about five hours on 15 cores (`runs/10_release.rst`). `build/` holds every result. Stages are redone when the content of their inputs changes. `THREADS` (default 8) pins
 the thread count, since runs repeat exactly at a fixed count.
 
 ## Testing
@@ -126,12 +131,15 @@ Each of these was seen failing once on a bad input, which it can plant itself:
 | flow stops (`make ci-flow`) | an unmatched constraint, floating scan inputs, an unbounded crossing, an off-grid macro, a disconnected supply pin | each stopped the run with an error |
 | the bench | one bit flipped in an expected-output vector | `packet 0 output tone 100 mismatch`, `BENCH FAIL` |
 | bench runs `apply_race`, `steer_lock`, `steer_reset`, `core_reset` | the RTL of bf3fd2c (no load protection, first-word marker, synchronous reset assertion or drop after a core reset), in a scratch copy | `sld_ready high while the load set is complete or there is none`, `packet 1 output tone 0 mismatch`, `tin_ready fell at edge 1 of the core reset, before the ready reset`, `packet 2 output tone 0 mismatch` |
-| sign-off's faults check | 22 patches in `tests/faults/`, one per serious design review row (R7 twice) and per later bench case | each caught by a bench run or `checks/reset_sync.sh`, 22 of 22 on the clean run's `6_final` |
+| sign-off's faults check | 22 patches in `tests/faults/`, one per serious design review row (R7 twice) and per later bench case | each caught by a bench run or `checks/reset_sync.sh`, 22 of 22 in the release run |
 | `flow/scripts/eco_check.tcl` | the first `7_eco` of the clean run, whose routing sign-off failed | the same five M2 corner spacing markers that sign-off's routing check gave, `5 on routed nets, 10 nets to route again` |
 | `flow/scripts/eco_finish.tcl` | a trial ECO layout with 37 nets left without wires | `the ECO layout has unrouted nets` |
 | the model's self-test | rounding, rotation direction and Alamouti sign broken in a copy | 2 to 7 tests fail |
 
 ## Open items
+
+Sign-off has no open item: `signoff/pending` is empty, and version 1.0 passed `--release`. What follows are the
+frozen RTL's terms and the weaknesses that no check fails on.
 
 The RTL is frozen (`LANES` = 5, latency 10 cycles, outline above). Later RTL changes need a reason from a report, a
 review or a failing test. The changes after freeze, with their reasons, are the load protection, first-word marker,
@@ -144,21 +152,17 @@ Weaknesses known to us:
 
 - The SRAMs have only a typical Liberty view and no layout, so timing through them, their power and the drop are
   estimates, and DRC and LVS take them as black boxes.
-- The whole sign-off and `signoff run signoff/smap.toml --release` of the release layout are not run. What ran on
-  it is listed in `runs/09_routed_eco.rst`: views, stage slack, and sign-off's routing, rebuilt, slack and
-  electrical checks alone, all passing. DRC, LVS, IR drop, power, faults and the function checks ran on the first
-  `7_eco` or on `6_final`, not on the release layout. `signoff/pending` is empty.
-- The ECO round mends the clean layout's misses (1 slew buffer, 48 hold buffers, 13 cells swapped or sized) and
-  routes only the changed nets, with the rest held as fixed wiring. The router does not check corner spacing
-  against the held wires, so the round checks each pass with the router's checker and routes the nets of its
-  markers again (three passes in the release run). The worst setup slack after the round is +0.4 ps, at the add
-  stage, in its own view.
-- A later `make views` in the release build ran the ECO round again, because the Makefile's list of its inputs grew
-  after the round had run; it was stopped, and the views were copied by hand (`runs/09_routed_eco.rst`).
+- The margins are thin: setup at SS is +0.44 ps at the add stage, and hold at FF +2.2 ps
+  (`u_pipe.u_xbar.sts[74]_reg/D`). The block holds no hold margin for a chip-level flat timing run that reads its
+  hold a few ps worse than the block alone; doc/integration.rst says so.
+- The DRC check runs the deck on a draw of 82 of the die's 408 windows. Three further draws (seeds 2 to 4) passed
+  on the same layout (`runs/10_release.rst`); no run covered every window.
+- The ECO round is one round of repair. Its detailed route passes stop at five; the release run needed three.
 - The route stage's `repair_design` runs with `scan_mode` under case analysis, so the `scan_mode` tree is not
-  repaired after global routing, and its far branch breaks the slew limit once routed. The ECO round mends it.
-- The route and final stages read their SPEF once for both corners, which times hold at FF about 1.3 ps worse than
-  sign-off. The ECO round and sign-off agree.
+  repaired after global routing, and its far branch breaks the slew limit once routed. The ECO round mends it
+  (one buffer).
+- The route and final stages read their SPEF once for both corners, which times hold at FF about 3 ps worse than
+  sign-off (-5.2 against -2.4 ps on `6_final`). The ECO round reads it once per corner and agrees with sign-off.
 - About 6,100 hold buffers follow the tree, 3,700 of them at scan inputs, because chains stitched by place join
   registers behind different clock gates. The leaf balancing brought the count down from 9,973 on this netlist, but
   a chain order that follows the clock gates is not written.
@@ -166,6 +170,7 @@ Weaknesses known to us:
 - The bench simulates only the RTL's default `LANES`; the pipeline was unit-tested at 3 to 6 lanes, the whole block
   only at 5. The phase sweep between `clk` and `cfg_clk` runs in zero-delay RTL, so it tests edge counts and event
   order, not metastability.
-- The carry-save tree code of `smap_lane` and `smap_adder` is written out twice.
+- The carry-save tree code of `smap_lane` and `smap_adder` is written out twice, and `flow/scripts/final.tcl` and
+  `flow/scripts/eco_finish.tcl` repeat their output steps.
 - The locked limits give `cells = 100000` where the specification plans about 50,000; the size check is therefore
   looser than the specification.
