@@ -255,6 +255,12 @@ checked out at ``de83a3b``, on its ``7_eco``, ended ``SIGNOFF PASS smap: 31 pass
 antenna, levels`` in about 70 minutes, with every figure equal to the clean run's above. That build's ECO stamp is
 stale (``runs/09_routed_eco.rst``), so it counts only as a preview; the clean run is the release run.
 
+Continuous integration
+----------------------
+
+``.ci/run`` in a fresh clone of ``cfb377b`` with an empty HOME gave ``8 passed, 0 failed`` in 1,077 s. The commit
+that declares version 1.0 after it changes only documents.
+
 What was not run
 ----------------
 
