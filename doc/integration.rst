@@ -34,10 +34,11 @@ five files to the Interface document and to the targets of the specification.
        register nearest the mean clock arrival as its reference pin, so these files serve timing of the netlist with
        its SPEF, not of the Liberty model.
 
-The figures in the rest of this section come from the release views in ``views/`` of version 1.0. The release run
-of ``runs/10_release.rst`` (commit ``de83a3b``, ``make signoff`` from a fresh clone) rebuilt them from its ``7_eco``.
-Sign-off's rebuilt check found the committed files equal to the rebuilt ones (5 of 5), and ``checks/views.py`` passed
-the rebuilt files (69 passed, 0 failed).
+The figures in the rest of this section come from the release views in ``views/`` of version 1.1. The release run
+of ``runs/13_release_1_1.rst`` (a fresh clone of ``814bf63``, ``make signoff`` with an empty build) built them from its
+``7_eco``, and ``make views`` in the same build copied them into ``views/``. Sign-off's rebuilt check found the
+committed files equal to the rebuilt ones (5 of 5), and ``checks/views.py`` passed the rebuilt files (69 passed, 0
+failed). The tables below are written by ``doc/integration_tables.py`` from that run's ``checks/views.py`` log.
 
 Every arc in the Liberty files counts from our clock pin. A setup or hold value has the insertion delay of the
 capturing register taken off, and a clock-to-output value includes that of the launching register. The model has no
@@ -57,18 +58,18 @@ derates.
      - FF min
      - FF max
    * - ``clk``
-     - 227.7
-     - 400.5
-     - 147.7
-     - 247.7
+     - 205.7
+     - 317.8
+     - 130.5
+     - 201.4
    * - ``cfg_clk``
-     - 225.0
-     - 263.0
-     - 132.9
-     - 158.5
+     - 136.3
+     - 187.3
+     - 80.7
+     - 118.9
 
-On the falling edge the ranges are 249.3 to 456.6 ps (``clk``) and 247.5 to 295.6 ps (``cfg_clk``) at SS, and
-155.0 to 257.5 ps and 135.7 to 163.9 ps at FF.
+On the falling edge the ranges are 221.1 to 357.2 ps (``clk``) and 145.6 to 196.6 ps (``cfg_clk``) at SS, and
+136.3 to 210.4 ps and 83.3 to 126.1 ps at FF.
 
 The port budgets count from the mean clock arrival at our registers, not from our clock pin. The chip's clock tree
 must therefore reach our clock pin earlier than the chip's own registers, by a balance ``R`` measured from our clock
@@ -85,20 +86,20 @@ meets its budget for any ``R`` in the windows below.
      - Within the insertion delay
    * - ``clk``
      - SS
-     - 270.4 (``scan_in[9]`` hold) to 450.2 (``sld_valid`` setup)
-     - 270.4 to 400.5
+     - 183.4 (``tin_data[48]`` hold) to 391.4 (``sld_valid`` setup)
+     - 205.7 to 317.8
    * - ``clk``
      - FF
-     - 174.0 (``sld_data[72]`` hold) to 446.5 (``sld_valid`` setup)
-     - 174.0 to 247.7
+     - 123.1 (``tin_data[48]`` hold) to 409.2 (``tout_strobe`` setup)
+     - 130.5 to 201.4
    * - ``cfg_clk``
      - SS
-     - 182.9 (``reg_wdata[1]`` hold) to 2136.1 (``reg_addr[3]`` setup)
-     - 225.0 to 263.0
+     - 95.0 (``reg_wdata[11]`` hold) to 1993.2 (``reg_addr[0]`` setup)
+     - 136.3 to 187.3
    * - ``cfg_clk``
      - FF
-     - 119.6 (``reg_wdata[1]`` hold) to 2546.9 (``reg_addr[1]`` setup)
-     - 132.9 to 158.5
+     - 66.1 (``reg_wdata[11]`` hold) to 2450.0 (``reg_addr[0]`` setup)
+     - 80.7 to 118.9
 
 The table below gives the worst arc of each port group. Inputs show setup and hold, and outputs show clock-to-output
 at the 4 fF port load of the specification. The window columns give the range of ``R`` over which the group meets its
@@ -118,112 +119,114 @@ budget.
    * - ``tin_`` inputs (118)
      - ``clk``
      - 450
-     - setup -92.3, hold 251.2
-     - 259.2 to 612.3
-     - setup -72.4, hold 163.6
-     - 171.6 to 592.4
+     - setup -23.3, hold 175.4
+     - 183.4 to 543.3
+     - setup -34.0, hold 115.1
+     - 123.1 to 554.0
    * - ``tin_ready``
      - ``clk``
      - 450
-     - 568.0
-     - from 48.0
-     - 326.0
-     - from -194.0
+     - 470.2
+     - from -49.8
+     - 276.2
+     - from -243.8
    * - ``tout_`` outputs (118)
      - ``clk``
      - 650
-     - 513.6
-     - from 193.6
-     - 303.8
-     - from -16.2
+     - 472.4
+     - from 152.4
+     - 261.7
+     - from -58.3
    * - ``tout_strobe``
      - ``clk``
      - 650
-     - setup -221.4, hold 256.7
-     - 264.7 to 541.4
-     - setup -129.1, hold 152.5
-     - 160.5 to 449.1
+     - setup -123.0, hold 155.2
+     - 163.2 to 443.0
+     - setup -89.2, hold 108.8
+     - 116.8 to 409.2
    * - ``sld_`` inputs (140)
      - ``clk``
      - 550
-     - setup -30.2, hold 252.8
-     - 260.8 to 450.2
-     - setup -26.5, hold 166.0
-     - 174.0 to 446.5
+     - setup 28.6, hold 161.2
+     - 169.2 to 391.4
+     - setup 8.6, hold 111.4
+     - 119.4 to 411.4
    * - ``sld_ready``
      - ``clk``
      - 550
-     - 622.2
-     - from 202.2
-     - 358.0
-     - from -62.0
+     - 482.4
+     - from 62.4
+     - 285.5
+     - from -134.5
    * - ``reg_`` inputs (42)
      - ``cfg_clk``
      - 2000
-     - setup 833.9, hold 174.9
-     - 182.9 to 2136.1
-     - setup 423.1, hold 111.6
-     - 119.6 to 2546.9
+     - setup 976.8, hold 87.0
+     - 95.0 to 1993.2
+     - setup 520.0, hold 58.1
+     - 66.1 to 2450.0
    * - ``reg_`` outputs (33)
      - ``cfg_clk``
      - 2000
-     - 431.8
-     - from -2538.2
-     - 247.8
-     - from -2722.2
+     - 351.9
+     - from -2618.1
+     - 194.5
+     - from -2775.5
    * - ``rst_n``
      - ``clk``
      - 400
-     - setup -209.5, hold 248.9
-     - 256.9 to 779.5
-     - setup -141.9, hold 162.6
-     - 170.6 to 711.9
+     - setup -97.2, hold 126.7
+     - 134.7 to 667.2
+     - setup -73.0, hold 91.9
+     - 99.9 to 643.0
    * - ``cfg_rst_n``
      - ``cfg_clk``
      - 2000
-     - setup -140.4, hold 168.3
-     - 176.3 to 3110.4
-     - setup -92.6, hold 110.0
-     - 118.0 to 3062.6
+     - setup -42.6, hold 68.4
+     - 76.4 to 3012.6
+     - setup -34.4, hold 51.2
+     - 59.2 to 3004.4
    * - ``scan_in`` 0 to 10
      - ``clk``
      - 400
-     - setup -177.3, hold 262.4
-     - 270.4 to 747.3
-     - setup -120.1, hold 161.5
-     - 169.5 to 690.1
+     - setup -70.4, hold 164.1
+     - 172.1 to 640.4
+     - setup -62.2, hold 108.6
+     - 116.6 to 632.2
    * - ``scan_out`` 0 to 10
      - ``clk``
      - 400
-     - 550.1
-     - from -19.9
-     - 330.5
-     - from -239.5
+     - 533.7
+     - from -36.3
+     - 320.8
+     - from -249.2
    * - ``scan_in`` 11 to 15
      - ``cfg_clk``
      - 2000
-     - setup -112.9, hold 162.4
-     - 170.4 to 3082.9
-     - setup -75.4, hold 106.3
-     - 114.3 to 3045.4
+     - setup -31.0, hold 84.2
+     - 92.2 to 3001.0
+     - setup -24.8, hold 55.1
+     - 63.1 to 2994.8
    * - ``scan_out`` 11 to 15
      - ``cfg_clk``
      - 2000
-     - 396.4
-     - from -2573.6
-     - 228.1
-     - from -2741.9
+     - 332.6
+     - from -2637.4
+     - 189.8
+     - from -2780.2
 
 The scan figures are those of the functional view, in which ``scan_en`` and ``scan_mode`` are held at 0.
 
 No port path starts or ends at an SRAM, so none of the figures above rests on the typical-only SRAM views. The
 internal paths through the SRAMs do, and the block's own timing figures for them are estimates.
 
-The block's own margins are thin. At sign-off of the release layout, setup at SS is +0.44 ps (the add stage) and
-hold at FF +2.2 ps (``u_pipe.u_xbar.sts[74]_reg/D``). A chip-level timing run that reads the block flat, with its netlist and SPEF, may find
-hold inside the block a few ps worse than the block alone did, from the chip's clock at our pin and its own
-parasitics at the boundary. The block keeps no margin for that, so such a run must time the block's internal hold
-paths too, not only the Liberty model.
+The block's own margins are thin for setup and modest for hold. At sign-off of the release layout, setup at SS is
++2.5 ps (the multiply-add of ``u_pipe.lane[1]``) and hold at FF +9.0 ps (``u_steer.gen_row[0].u_ram.u_ram/wd_in[55]``,
+an SRAM write-data pin). The ECO round repairs hold to 9 ps in its own view, so that sign-off keeps at least +5 ps at
+FF. A chip-level timing run that reads the block flat, with its netlist and SPEF, may find hold inside the block a few
+ps worse than the block alone did, from the chip's clock at our pin and its own parasitics at the boundary; those
+5 ps are the block's allowance for it. Such a run must still time the block's internal hold paths, not only the
+Liberty model.
 
 Clocks and resets
 -----------------
@@ -298,9 +301,9 @@ The block's supplies are the M9 straps, which are its pins. M8 and M9 carry only
 M1 to M7. The static drop limit of 3% per rail is the block's own, and the chip's bump and package drop comes on top
 of it. The drop was analysed with 5 mW in each 256x128 macro and 7 mW in each 2048x39 macro.
 
-On the release layout ``7_eco`` (``runs/10_release.rst``) sign-off gave 70.9 mW at SS over the workload's traffic
-window (51.0 mW of it in the SRAMs, 3.3 mW in the clock tree, 1.6 mW leakage) and a static drop of 2.25% (14.2 mV)
-on VDD and 2.50% (15.8 mV) on VSS, both at the same SRAM, ``u_steer.gen_row[3].u_ram``. Both are estimates,
+On the release layout ``7_eco`` (``runs/13_release_1_1.rst``) sign-off gave 70.8 mW at SS over the workload's
+traffic window (51.1 mW of it in the SRAMs, 3.0 mW in the clock tree, 1.5 mW leakage) and a static drop of 2.26%
+(14.2 mV) on VDD and 2.51% (15.8 mV) on VSS, both at the same SRAM, ``u_steer.gen_row[3].u_ram``. Both are estimates,
 because the SRAM power is the specification's figure.
 
 SRAM views

@@ -3,17 +3,17 @@ smap,bench_latency_cycles,10
 smap,bench_mtones_per_s,249.2
 smap,bench_traffic_end_ns,8545.5
 smap,bench_traffic_start_ns,329.5
-smap,cell_area_um2,7986.54
+smap,cell_area_um2,7578.13
 smap,core_area_um2,35006
 smap,die_area_um2,38928.8
 smap,excepted_endpoints,3756
 smap,exceptions,20
-smap,hold_slack_ns,0.002157
+smap,hold_slack_ns,0.008979
 smap,latency_spread_cycles,0
 smap,max_delays_ns,1
 smap,period_ns,1
-smap,power_mw,70.8774
-smap,setup_slack_ns,0.00044
-smap,synth_cells,49750
-smap,timed_endpoints,29228
-smap,wire_length_um,370469
+smap,power_mw,70.8065
+smap,setup_slack_ns,0.002467
+smap,synth_cells,49179
+smap,timed_endpoints,30162
+smap,wire_length_um,393551

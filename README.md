@@ -39,8 +39,10 @@ margins"). The candidate layout is the release run of `runs/13_release_1_1.rst`:
 empty `build/`, `make signoff THREADS=8 SIGNOFF_FLAGS="-j 12 --release"`. Its sign-off failed only the rebuilt
 and record checks, because `views/` and `runs/signoff.csv` still hold 1.0's views and figures, and it misses one 1.1
 target, the hold at FF, so version 1.1 is
-not declared and 1.0 stays the release. Until 1.1 is declared, `tb/pending` keeps the locked row that lets any item
-stand open, and `views/`, `runs/signoff.csv`, `doc/integration.rst` and `doc/layout.png` stay those of 1.0.
+not declared and 1.0 stays the release. A second release run, from a fresh clone of 814bf63 with the ECO round's hold
+margin of 9 ps, built the layout whose views, recorded figures, integration tables and picture are now committed in
+`views/`, `runs/signoff.csv`, `doc/integration.rst` and `doc/layout.png`, and `tb/pending` is empty
+(`runs/13_release_1_1.rst`).
 
 | Figure of the release layout | 1.0 | 1.1 candidate | 1.1 target | Measured by |
 |---|---|---|---|---|
