@@ -580,7 +580,8 @@ slack at FF on the finished layout. Among the endpoints below 30 ps, sign-off fo
 at the 99.9th percentile), on paths next to nets that the round routed again. Sign-off's hold target at FF is 5 ps,
 so the round's margin is 5 ps plus the 3.3 ps gap, rounded up to 9 ps. Both measurements come from
 ``flow/scripts/hold_loss.tcl``. A first margin of 4 ps, which covered the gap to 0 ps only, left +4.1 ps at sign-off
-on the 1.1 release run, and the round then repaired only endpoints below 0 ps.
+on the first release run of 1.1, and the round then repaired only endpoints below 0 ps. With 9 ps, the release
+layout of 1.1 has +9.0 ps at FF (``runs/13_release_1_1.rst``).
 
 Floorplan
 ---------

@@ -1,8 +1,9 @@
 Release 1.1: clock gates with their registers
 =============================================
 
-This record covers the two whole runs of the reworked flow from an empty build: the first, which sign-off failed on
-a short in the netlist, and the release run that every figure of version 1.1 comes from.
+This record covers the three whole runs of the reworked flow from an empty build: the first, which sign-off failed
+on a short in the netlist; the first release run, which missed the hold target at FF; and the second release run,
+with the ECO round's hold margin of 9 ps, that every figure of version 1.1 comes from.
 
 First whole run, ``1407812``
 ----------------------------
@@ -53,8 +54,8 @@ The rest of that sign-off, for comparison with the release run below: setup +10.
 
   PASS clock_latency: clk registers from 225.7 ps, spread 86.0 ps (target 100 ps), largest arrival 311.7 ps (target 340 ps) on 7_eco
 
-Release run, ``cb52119``
-------------------------
+First release run, ``cb52119``
+------------------------------
 
 A fresh clone of ``cb52119``, with ``build/`` an empty link to a new folder under /var/cache, ran ``make signoff
 THREADS=8 SIGNOFF_FLAGS="-j 12 --release"``. No stage was taken from another build and no commit was pulled while
@@ -184,8 +185,143 @@ ps`` after it, took 2,051 s, routed the same 167, 6 and 3 nets, and gave the sam
 (``setup_slack_ns=0.002467 hold_slack_ns=0.008979``, electrical 13 of 13). The first 200,000 lines of its ``7_eco.def``
 equal x11's. The rest of sign-off was not run on either.
 
+Second release run, ``814bf63``: the release of 1.1
+----------------------------------------------------
+
+A fresh clone of ``814bf63`` (``ECO_HOLD_MARGIN`` = 9 in ``flow/closure.mk``, committed in ``c8958f3``), with
+``build/`` an empty link to a new folder under /var/cache, ran ``make signoff THREADS=8 SIGNOFF_FLAGS="-j 12
+--release"`` from 22:53 to 01:56. No stage was taken from another build and no commit was pulled while the stages
+ran; only the CI run below shared the machine, during synthesis and placement. The stages took 9,622 s in all from
+synthesis to the hand-off views, the route stage 4,896 s and the ECO round 1,968 s. Since ``flow/closure.mk`` is an
+input of the tree stage, every stage from the tree on ran again; up to the final database each stage line and the
+router's iterations (15,388, 2,709, 2,064, 91, 6 and 0 violations) equal the first release run's, so the two
+``6_final`` layouts are built the same way. The ECO round::
+
+  eco_before: setup WNS 2.4 ps, TNS 0.0 ps, hold WNS 2.8 ps
+  eco: 2.4 ps setup, 2.8 ps hold; 0 setup and 40 hold endpoints below 9 ps, 0 slew or capacitance misses
+  eco: 40 cells added, 40 cells new, swapped or moved, 82 nets to route again
+  eco_route: pass 1, 167 nets routed with 0 violations, 43 boxes to check, in 795 s
+  eco_check: pass 1, 43 tiles, 325 markers, 12 between a routed and a held net, 6 nets to route again
+  eco_route: pass 2, 6 nets routed with 0 violations, 10 boxes to check, in 149 s
+  eco_check: pass 2, 10 tiles, 93 markers, 2 between a routed and a held net, 3 nets to route again
+  eco_route: pass 3, 3 nets routed with 0 violations, 4 boxes to check, in 93 s
+  eco_check: pass 3, 4 tiles, 58 markers, 0 between a routed and a held net, 0 nets to route again
+  eco: setup WNS 2.5 ps, TNS 0.0 ps, hold WNS 9.0 ps
+  eco: after the round 0 setup and 1 hold endpoints below 9 ps, 0 slew or capacitance misses
+  clock_slew: 6869 clock pins, worst 58.5 ps at tt, 0 over 60 ps
+
+as in trials x11 and x12. Its sign-off ended::
+
+  SIGNOFF FAIL smap (not signed off): 29 passed; failed: rebuilt, record; not applicable: frozen, antenna, levels
+
+with ``rebuilt`` and ``record`` failing on 1.0's committed views and figures as before, every other check passing,
+and the own checks ``8 passed, 0 failed``. In the same build, ``make views`` copied the hand-off views into
+``views/``, ``signoff run signoff/smap.toml -j 12 --record --only
+bench,size,placement,routing,power,slack,constrained,exceptions,goals`` with an output folder of its own wrote
+``runs/signoff.csv`` (``SIGNOFF PARTIAL``, 9 passed), ``doc/integration_tables.py`` rewrote the tables of
+``doc/integration.rst`` from the own checks' views log, and ``make picture`` drew ``doc/layout.png``. Commit
+``8f25342`` holds them and an empty ``tb/pending``. The clone then pulled ``8f25342`` (views, figures and documents
+only, no input of any stage) and ran the same ``make signoff`` again; it redid no stage and ended::
+
+  SIGNOFF PASS smap: 31 passed; not applicable: frozen, antenna, levels
+
+with ``--release``, ``rebuilt`` 5 of 5 and ``record`` 20 of 20 (every figure equal to the recorded one), and the own
+checks again ``8 passed, 0 failed``. That sign-off and the own checks took 26 minutes (02:07 to 02:33). Version 1.1
+is signed off at ``8f25342``; the figures below are those of this sign-off, equal to the first sign-off's of the
+same build wherever both report them.
+
+Counts on ``7_eco`` (``flow/scripts/hold_buffers.tcl``, ``flow/scripts/area_by_kind.tcl``)::
+
+  hold_buffers: 2684 total, 57 to SRAM inputs, 432 to scan inputs, 662 to flop data inputs, 1533 to other logic
+  area_by_kind: logic 4653.7, flops 2500.8, gates 166.3, tree 22.1, balancing 39.6, hold 195.7, total 7578.1 um2
+
+Own checks::
+
+  PASS scan_flush: 16 chains, longest 451 flops (build/smap/7_eco.v)
+  PASS stage_slack: all 4 stages within 0 to 150 ps
+  PASS clock_latency: clk registers from 224.8 ps, spread 93.0 ps (target 100 ps), largest arrival 317.8 ps (target 340 ps) on 7_eco
+  PASS vt_mix: SLVT is 3.8 % of the logic cells (2.5 % with taps, fill and decaps), limit 32.0 %
+  PASS views: 69 passed, 0 failed on build/smap/handoff
+
+with the registers and SRAM clock pins at 205.7 to 317.8 ps (112.2 ps) and the stages at multiply 2.5, add 14.9,
+rotate 76.1 and round 58.5 ps. Sign-off's figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Setup, func, SS / TT / FF
+     - +2.5 ps (``u_pipe.lane[1].u_lane.m_q[9]_reg`` to ``real_carry[12]_reg/D``) / +168.5 / +215.1 ps (FF at the output ``tout_data[94]``)
+   * - Setup, shift, SS / TT / FF
+     - +662.6 / +762.2 / +817.2 ps
+   * - Hold, func and shift, SS / TT / FF
+     - +23.1 / +15.4 / +9.0 ps, at FF at ``u_steer.gen_row[0].u_ram.u_ram/wd_in[55]``
+   * - Port registers against their mean, ``clk``, SS
+     - 30.6 ps of 50 (func)
+   * - Clock slew at TT
+     - 58.5 ps of 60 (``u_pipe.lane[4].u_lane.real_carry[30]_reg/CLK``)
+   * - Static IR drop
+     - VDD 2.26% (14.2 mV), VSS 2.51% (15.8 mV), at ``u_steer.gen_row[3].u_ram``
+   * - Power at SS over the workload window
+     - 70.81 mW: SRAMs 51.07 (estimate), clock tree 3.04, leakage 1.51
+   * - ``cell_area_um2``, synthesized cells
+     - 7,578.1 um2; 49,179 (45,128 without buffers and ties)
+   * - Slew, capacitance at SS
+     - worst 290.2 ps of 320 (``read_sts[61]_reg/SE``), 8.8 fF of 23.0
+   * - DRC, LVS, routing
+     - 0 on 82 of 408 windows; 7 of 7; 6 of 6
+   * - Coverage, mutants, faults, gate-level runs
+     - 99.8% lines, 98.5% branches; 30 of 30 and 20 of 20; 22 of 22; 24 of 24
+
+Against the 1.0 release run and the targets of 1.1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.0
+     - 1.1
+     - 1.1 target
+   * - Hold buffers (``flow/scripts/hold_buffers.tcl``, ``7_eco``)
+     - 6,728
+     - 2,684
+     - at most 3,000
+   * - Leaf balancing buffers (cts log)
+     - 708
+     - 388
+     - 0, or the count with its reason
+   * - ``clk`` insertion delay spread at the registers, SS
+     - 101.3 ps (172.8 with the SRAM clock pins)
+     - 93.0 ps (112.2 with the SRAM clock pins)
+     - at most 100 ps
+   * - ``clk`` largest insertion delay at the registers, SS
+     - 400.5 ps
+     - 317.8 ps
+     - at most 340 ps
+   * - Worst hold at FF
+     - +2.2 ps
+     - +9.0 ps
+     - at least +5 ps
+   * - ``cell_area_um2``
+     - 7,986.5 um2
+     - 7,578.1 um2 (5.1% less)
+     - at least 4% less
+   * - ``power_mw`` (clock tree)
+     - 70.88 mW (3.27)
+     - 70.81 mW (3.04)
+     - less
+   * - Route stage wall time, first detailed-route iteration
+     - 8,392 s, 14,910
+     - 4,896 s, 15,388
+     -
+
 CI
 --
 
 ``.ci/run`` in a fresh clone with an empty HOME gave ``8 passed, 0 failed`` on ``9c2099e`` (1,052 s) and on
 ``a5c2bae`` (1,257 s, run at low priority beside the route stage), whose flow scripts equal ``cb52119``'s.
+On ``814bf63`` it gave ``8 passed, 0 failed`` in 1,392 s, beside the second release run's synthesis and placement.
+
+A confirmation run, a fresh clone of ``8f25342`` itself with another empty build, started ``make signoff THREADS=8
+SIGNOFF_FLAGS="-j 12 --release"`` at 02:34; its outcome is not part of this record yet.

@@ -418,7 +418,7 @@ macros. The record column names the file in this folder that tells the story of 
      - 0 (sign-off's drc, lvs and routing)
      - 2,562 hold buffers, 388 balancing buffers, 7,569.8 um2
      - ``13_release_1_1.rst``
-   * - 1.1 release run, fresh clone of ``cb52119``, ``make signoff`` with ``--release``
+   * - 1.1 first release run, fresh clone of ``cb52119``, ``make signoff`` with ``--release``
      - 5
      - 7_eco, hand-off views, whole sign-off (FAIL: rebuilt and record, which hold 1.0's views and figures), own checks 8 of 8
      - +2.4
@@ -447,4 +447,14 @@ macros. The record column names the file in this folder that tells the story of 
      -
      - 0 after 3 checked passes (router's checker)
      - the same 40 hold buffers and 176 nets as x11
+     - ``13_release_1_1.rst``
+   * - 1.1 second release run, fresh clone of ``814bf63`` (ECO hold margin 9 ps), ``make signoff`` with ``--release``; views and record committed in ``8f25342``, then the same build again
+     - 5
+     - 7_eco, hand-off views, whole sign-off (SIGNOFF PASS with --release, 31 passed), own checks 8 of 8
+     - +2.5
+     - 0.0
+     - +9.0
+     - 0
+     - 0 (sign-off's drc, lvs and routing)
+     - 2,684 hold buffers, 388 balancing buffers, 7,578.1 um2; every 1.1 target met
      - ``13_release_1_1.rst``

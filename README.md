@@ -3,7 +3,7 @@
 Wellspring-SMAP is the transmit spatial mapper of the 160 MHz radio in a Wi-Fi access point baseband. It takes
 four space-time-stream tones per transfer, optionally Alamouti-encodes them (STBC), multiplies each tone by the 4x4
 steering matrix of its 16-tone group, rotates each transmit chain by its cyclic shift (CSD) and hands four
-transmit-chain tones to the IFFTs. It is one hard block, `smap`, in ASAP7 at 1.0 GHz, with 49,750 synthesized cells
+transmit-chain tones to the IFFTs. It is one hard block, `smap`, in ASAP7 at 1.0 GHz, with 49,179 synthesized cells
 (`LANES` = 5) and six SRAM macros, two `fakeram7_2048x39` for the STBC buffer and four `fakeram_256x128` for the
 steering store.
 
@@ -15,86 +15,83 @@ the west column, steering macros along the north edge, the tone pipeline in the 
 The RTL is frozen at `LANES` = 5 with a latency of 10 cycles, equal in every mode, and the outline is fixed at a
 die of 166.752 x 233.453 um (core 158.112 x 221.400 um).
 
-**Version 1.0**, signed off at commit cfb377b. Its release run (`runs/10_release.rst`) began as a fresh clone of
-de83a3b with an empty `build/`, where `make signoff THREADS=8` built everything from synthesis to the release layout
-`7_eco` and its hand-off views and passed the project's own checks. The commits after de83a3b change no input of any
-stage: at cfb377b, `make signoff THREADS=8 SIGNOFF_FLAGS="-j 12 --release"` in that build redid no stage, and
-sign-off gave
+**Version 1.1**, signed off at commit 8f25342. Its release run (`runs/13_release_1_1.rst`, "Second release run")
+began as a fresh clone of 814bf63 with an empty `build/`, where `make signoff THREADS=8 SIGNOFF_FLAGS="-j 12
+--release"` built everything from synthesis to the release layout `7_eco` and its hand-off views; its sign-off then
+failed only the rebuilt and record checks, since the committed views and figures were still 1.0's. `make views` and
+a `--record` run in that build gave the views and `runs/signoff.csv` of 8f25342, which changes no input of any
+stage. With 8f25342 pulled, the same `make signoff` in that build redid no stage, and sign-off gave
 
     SIGNOFF PASS smap: 31 passed; not applicable: frozen, antenna, levels
 
-with `--release` and nothing pending. The routed layout `6_final` missed setup by 4.0 ps, hold by 2.4 ps and the
-slew limit on 12 clock-gate test enables; the scripted ECO round (`make eco`) mends them on the routed database,
-routes only the nets that it changed with every other net held as it is, and checks each pass with the router's
-checker (`runs/09_routed_eco.rst`). The SRAMs have typical-only timing views and no layout, so every figure that
-rests on them is an estimate.
+with `--release` and nothing pending, and the project's own checks passed 8 of 8. The routed layout `6_final`
+left 40 hold endpoints below the ECO round's 9 ps margin; the scripted ECO round (`make eco`) mends them on the
+routed database, routes only the nets that it changed with every other net held as it is, and checks each pass with
+the router's checker (`runs/09_routed_eco.rst`). The SRAMs have typical-only timing views and no layout, so every
+figure that rests on them is an estimate.
 
-## Release 1.1 in progress
+## Version 1.1 against 1.0
 
 Version 1.1 reworks the clock tree and the scan order; it changes the flow, not the RTL. Each clock gate is cloned
 over compact groups of its registers and placed at their centre, so the registers behind a gate hang on it
-directly; the scan chains follow the same groups; each SRAM clock pin has a buffer of its own; and the hold margins
-before routing are derived from the losses measured on 1.0 (`doc/specification.rst`, "Clock tree and hold
-margins"). The candidate layout is the release run of `runs/13_release_1_1.rst`: a fresh clone of cb52119 with an
-empty `build/`, `make signoff THREADS=8 SIGNOFF_FLAGS="-j 12 --release"`. Its sign-off failed only the rebuilt
-and record checks, because `views/` and `runs/signoff.csv` still hold 1.0's views and figures, and it misses one 1.1
-target, the hold at FF, so version 1.1 is
-not declared and 1.0 stays the release. A second release run, from a fresh clone of 814bf63 with the ECO round's hold
-margin of 9 ps, built the layout whose views, recorded figures, integration tables and picture are now committed in
-`views/`, `runs/signoff.csv`, `doc/integration.rst` and `doc/layout.png`, and `tb/pending` is empty
-(`runs/13_release_1_1.rst`).
+directly; the scan chains follow the same groups; each SRAM clock pin has a buffer of its own; the hold margins
+before routing and in the ECO round are derived from measured losses (`doc/specification.rst`, "Clock tree and hold
+margins"); and the small products of the cyclic shift index are no longer mapped to Booth multipliers (open items).
+The study and trials are in `runs/11_clock_tree_study.rst` and `runs/12_clock_gates.rst`, the whole runs in
+`runs/13_release_1_1.rst`. The 1.0 figures come from its release run (`runs/10_release.rst`), the 1.1 figures from
+the second release run of 1.1.
 
-| Figure of the release layout | 1.0 | 1.1 candidate | 1.1 target | Measured by |
+| Figure of the release layout | 1.0 | 1.1 | 1.1 target | Measured by |
 |---|---|---|---|---|
-| Hold buffers | 6,728 | 2,644 | at most 3,000 | `flow/scripts/hold_buffers.tcl` on `7_eco` |
+| Hold buffers | 6,728 (4,008 at scan inputs) | 2,684 (432 at scan inputs) | at most 3,000 | `flow/scripts/hold_buffers.tcl` on `7_eco` |
 | Leaf balancing buffers | 708 | 388 (reason in the open items) | 0, or the count with its reason | cts stage log |
-| `clk` insertion delay at the registers, SS: spread | 101.3 ps (172.8 ps with the SRAM clock pins) | 93.0 ps (224.8 to 317.9 ps) | at most 100 ps | `checks/clock_latency.tcl` on `7_eco` with its SPEF |
-| `clk` insertion delay at the registers, SS: largest | 400.5 ps | 317.9 ps | at most 340 ps | the same |
-| `clk` insertion delay, registers and SRAM clock pins, SS | 227.7 to 400.5 ps | 205.6 to 317.9 ps (112.2 ps) | reported | the same |
-| Worst hold at FF | +2.2 ps | **+4.1 ps (missed)** | at least +5 ps | sign-off, slack |
-| Worst setup at SS | +0.44 ps | +2.4 ps | at least 0 | sign-off, slack |
-| Standard-cell area (`cell_area_um2`) | 7,986.5 um2 | 7,575.2 um2 (5.1% less) | at least 4% less | sign-off, size |
+| `clk` insertion delay at the registers, SS: spread | 101.3 ps (172.8 ps with the SRAM clock pins) | 93.0 ps (224.8 to 317.8 ps) | at most 100 ps | `checks/clock_latency.tcl` on `7_eco` with its SPEF |
+| `clk` insertion delay at the registers, SS: largest | 400.5 ps | 317.8 ps | at most 340 ps | the same |
+| `clk` insertion delay, registers and SRAM clock pins, SS | 227.7 to 400.5 ps | 205.7 to 317.8 ps (112.2 ps) | reported | the same |
+| Worst hold at FF | +2.2 ps | +9.0 ps | at least +5 ps | sign-off, slack |
+| Worst setup at SS | +0.44 ps | +2.5 ps | at least 0 | sign-off, slack |
+| Standard-cell area (`cell_area_um2`) | 7,986.5 um2 | 7,578.1 um2 (5.1% less) | at least 4% less | sign-off, size |
 | Power at SS over the workload window (`power_mw`) | 70.88 mW, clock tree 3.27 mW | 70.81 mW, clock tree 3.04 mW | less | sign-off, power |
 | Slew or capacitance misses left to the ECO round | 12 | 0 | none | eco stage log |
-| Route stage wall time | 8,392 s | 5,253 s | | stage log |
+| Route stage wall time, first detailed-route iteration | 8,392 s, 14,910 violations | 4,896 s, 15,388 violations | | stage log |
 
 The 1.0 spread of 173 ps that the rework set out from counts the SRAM clock pins, which arrive early on purpose;
-over the registers alone 1.0 spread 101.3 ps (`runs/11_clock_tree_study.rst`).
+over the registers alone 1.0 spread 101.3 ps (`runs/11_clock_tree_study.rst`). The first release run of 1.1
+(`runs/13_release_1_1.rst`, fresh clone of cb52119) met every target but hold at FF (+4.1 ps), since its ECO round
+repaired hold only below 0 ps; the ECO margin of 9 ps (the +5 ps target and the 3.3 ps largest gap between the
+round's view and sign-off's) closed it in the second.
 
-The hold target is missed by 0.9 ps on a scan path (`u_pipe.lane[4].u_lane.imag_carry[17]_reg/QN` to
-`x_q[0]_reg/SI`). The ECO round of that run repaired hold only at endpoints below 0 ps, and to 4 ps in its own
-view, a margin derived to keep sign-off at or above 0 ps, not at +5 ps. An earlier whole run of the same flow, before the last
-stitch fix (`runs/13_release_1_1.rst`), reached +7.1 ps, so the margin left after routing varies by run. A trial of the ECO round that repairs every
-hold endpoint below 9 ps (the +5 ps target and the 3.3 ps largest gap between its view and sign-off's, measured on
-1.0) raised sign-off's hold at FF on the same layout to +9.0 ps for 40 hold buffers, with setup at +2.5 ps (trial
-x11, `runs/13_release_1_1.rst`). The flow now repairs to that margin (`ECO_HOLD_MARGIN` = 9), and the next release
-run builds again from the clock tree on, since `flow/closure.mk` is an input of that stage.
+**Version 1.0** was signed off at commit cfb377b (`runs/10_release.rst`), with `SIGNOFF PASS smap: 31 passed; not
+applicable: frozen, antenna, levels`. It is rebuilt as its own README says: a clean checkout of cfb377b (`git
+checkout cfb377b`), `build/` an empty folder or a link to one, and `make signoff THREADS=8 SIGNOFF_FLAGS="-j 12
+--release"`, about five hours on 15 cores.
 
 ## Targets and results
 
-Every figure comes from the release run of `runs/10_release.rst`. "Sign-off" is its `signoff run
-signoff/smap.toml -j 12 --release` on `7_eco` at commit cfb377b (the recorded figures in `runs/signoff.csv` come from
-its `--record` run on the same layout); "own checks" is its `checks/run_all.sh`. All at `LANES` = 5. No row misses.
+Every figure comes from the second release run of 1.1 (`runs/13_release_1_1.rst`). "Sign-off" is its `signoff run
+signoff/smap.toml -j 12 --release` on `7_eco` at commit 8f25342 (the recorded figures in `runs/signoff.csv` come
+from its `--record` run on the same layout); "own checks" is its `checks/run_all.sh`. All at `LANES` = 5. No row
+misses. The 1.0 figures are in `runs/10_release.rst`.
 
 | Target (specification) | Required | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz, setup slack >= 0 | +0.44 ps (func, at `partial_real[30]` of the add stage), +622.9 ps (shift) | sign-off, slack |
-| Setup at TT and FF | >= 0 | TT +155.3 ps, FF +205.6 ps (func); TT +734.0 ps, FF +794.6 ps (shift) | sign-off, slack |
-| Hold at SS, TT and FF | >= 0 | SS +14.3 ps, TT +9.2 ps, FF +2.2 ps, equal in both modes | sign-off, slack |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz, setup slack >= 0 | +2.5 ps (func, at `real_carry[12]` of the multiply stage of `lane[1]`), +662.6 ps (shift) | sign-off, slack |
+| Setup at TT and FF | >= 0 | TT +168.5 ps, FF +215.1 ps (func); TT +762.2 ps, FF +817.2 ps (shift) | sign-off, slack |
+| Hold at SS, TT and FF | >= 0 (1.1: at least +5 ps at FF) | SS +23.1 ps, TT +15.4 ps, FF +9.0 ps, equal in both modes | sign-off, slack |
 | Configuration clock | 200 MHz, asynchronous | 5.0 ns in the SDC, every crossing bounded by 1.0 ns | sign-off, sdc, constrained, exceptions, crossings |
 | Uncertainty | 30 ps setup, 8 ps hold | as required in the SDC | sign-off, sdc |
-| Port budgets | tin 450, tout 650, sld 550, reg 2000 ps | as required, through `at_mean_arrival`; port registers within the clocks check's bound at every corner (worst 28.4 ps of 50 at SS on `clk`) | sign-off, sdc, clocks |
+| Port budgets | tin 450, tout 650, sld 550, reg 2000 ps | as required, through `at_mean_arrival`; port registers within the clocks check's bound at every corner (worst 30.6 ps of 50 at SS on `clk`) | sign-off, sdc, clocks |
 | Modes | func, shift at 100 MHz | both timed at SS, TT and FF | sign-off, slack |
 | Full scan | 16 chains, no clock mixing | 11 chains on clk, 5 on cfg_clk, all flushed | own checks, scan flush |
-| SLVT share | at most 32% of cells | 4.0% of the logic cells (2.7% with taps, fill and decaps) | own checks, `checks/vt_mix.tcl` |
-| Starting utilization | 54% | 54.34% at floorplan at the frozen outline | floorplan stage, own checks floorplan |
-| Clock slew | at most 60 ps at TT | 44.5 ps worst | sign-off, clocks |
-| Static IR drop | at most 3% per rail | VDD 2.25% (14.2 mV), VSS 2.50% (15.8 mV), at the SRAMs' power from the specification (estimate) | sign-off, ir |
-| Power | (figure of the specification's grid plan) | 70.9 mW at SS over the workload's traffic window, 51.0 mW of it in the SRAMs (estimate), 3.3 mW in the clock tree, 1.6 mW leakage | sign-off, power |
-| Per-stage setup slack | 0 to 150 ps after routing | multiply 9.2, add 0.4, rotate 72.6, round 44.8 ps | own checks, `checks/stage_slack.tcl` |
+| SLVT share | at most 32% of cells | 3.8% of the logic cells (2.5% with taps, fill and decaps) | own checks, `checks/vt_mix.tcl` |
+| Starting utilization | 54% | 54.22% at floorplan at the frozen outline | floorplan stage, own checks floorplan |
+| Clock slew | at most 60 ps at TT | 58.5 ps worst (`u_pipe.lane[4].u_lane.real_carry[30]_reg/CLK`) | sign-off, clocks |
+| Static IR drop | at most 3% per rail | VDD 2.26% (14.2 mV), VSS 2.51% (15.8 mV), at the SRAMs' power from the specification (estimate) | sign-off, ir |
+| Power | (figure of the specification's grid plan) | 70.8 mW at SS over the workload's traffic window, 51.1 mW of it in the SRAMs (estimate), 3.0 mW in the clock tree, 1.5 mW leakage | sign-off, power |
+| Per-stage setup slack | 0 to 150 ps after routing | multiply 2.5, add 14.9, rotate 76.1, round 58.5 ps | own checks, `checks/stage_slack.tcl` |
 | Latency | 10 cycles, equal in every mode (frozen) | 10 to 10 over the 12 bench runs and every mode change | sign-off, bench, goals |
 | Throughput | at least 151 Mtones/s | 249.2 Mtones/s | sign-off, `test=workload` |
-| Size | about 50,000 cells | 49,750 synthesized (45,666 without buffers and ties) | sign-off, size |
+| Size | about 50,000 cells | 49,179 synthesized (45,128 without buffers and ties) | sign-off, size |
 | Outline | die at most 38,929 um2 | 38,929 um2 | sign-off, placement, goals |
 | Coverage | 90% of lines and branches | 99.8% of lines (468 of 469), 98.5% of branches (262 of 266) | sign-off, coverage |
 | Mutants | 85% and 70% caught | 100% (30 of 30) and 100% (20 of 20) | sign-off, mutants |
@@ -131,11 +128,13 @@ OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout with its Python module (`$
 | `make signoff` | Everything above but `views`, then `signoff run signoff/smap.toml $(SIGNOFF_FLAGS)` and the project's own checks; fails unless the signoff command exits with 0. `--release` and `--record` go in separate runs |
 | `make ci` | The test command (below) |
 
-Version 1.0 is rebuilt and signed off from a clean checkout of its commit with
+Version 1.1 is rebuilt and signed off from a clean checkout of its commit with
 
     make signoff THREADS=8 SIGNOFF_FLAGS="-j 12 --release"
 
-in about five hours on 15 cores (`runs/10_release.rst`). `build/` holds every result. Stages are redone when the content of their inputs changes. `THREADS` (default 8) pins
+in about three and a half hours on 15 cores: 2 h 40 min of stages to the hand-off views, then sign-off and the own
+checks (`runs/13_release_1_1.rst`). Version 1.0 is rebuilt in the same way from a checkout of cfb377b, in about five
+hours (`runs/10_release.rst`). `build/` holds every result. Stages are redone when the content of their inputs changes. `THREADS` (default 8) pins
 the thread count, since runs repeat exactly at a fixed count.
 
 ## Testing
@@ -182,47 +181,47 @@ Each of these was seen failing once on a bad input, which it can plant itself:
 
 ## Open items
 
-Version 1.0 had no open item and passed `--release`. The pending list is now `tb/pending`, a locked file whose one
-row lets any item stand open while the clock tree rework of version 1.1 is in progress. At the current commit a
-whole sign-off fails the rebuilt and record checks, since `views/` and `runs/signoff.csv` hold 1.0's views and
-figures (`runs/13_release_1_1.rst`). The
-1.1 candidate misses its hold target at FF (+4.1 ps of +5 ps, above). What follows are the frozen RTL's terms, the
-weaknesses that no check fails on, and those of the 1.1 candidate.
+Nothing is pending: `tb/pending` is empty and version 1.1 passed `--release`. What follows are the frozen RTL's
+terms and the weaknesses that no check fails on.
 
 The RTL is frozen (`LANES` = 5, latency 10 cycles, outline above). Later RTL changes need a reason from a report, a
 review or a failing test. The changes after freeze, with their reasons, are the load protection, first-word marker,
 synchronous reset assertion and drop of a cut packet after a core reset from a second review of the plan
 (`doc/design_review.rst`, C1 to C5), and the spare register of the steering skid buffer, which the bench's full-buffer
 case found too slow (F5). The spare register raised the starting utilization at the frozen outline from 54.02% to
-54.34%.
+54.34% in 1.0; in 1.1, with the index products below mapped as arrays, it is 54.22%.
 
 Synthesis no longer maps the remaining `$mul` cells to Booth multipliers (`synth -booth`). Those are the four small
 products of the cyclic shift index in `u_pipe.u_csd`; the tone pipeline's multipliers are written out in the RTL and
-did not change. With Booth multipliers, sign-off's comparison of the netlist with the RTL noted `not a full proof: 6
-of 21467 compare points rest on 20000 random cycles (u_pipe.u_csd.index[14], u_pipe.u_csd.index[15],
+did not change. With Booth multipliers (1.0), sign-off's comparison of the netlist with the RTL noted `not a full
+proof: 6 of 21467 compare points rest on 20000 random cycles (u_pipe.u_csd.index[14], u_pipe.u_csd.index[15],
 u_pipe.u_csd.index[23] and 3 more)`: the prover gave up at its conflict limit (ABC's 3,000 conflicts) on each of
 those index bits, where a Booth product in the netlist meets an array product in the RTL. Multipliers of different
 structure are a known hard case for SAT-based equivalence. Without `-booth` both sides hold the same array
-structure, and the 1.1 candidate's `equiv` and `rtl` checks carry no such note.
+structure, and the 1.1 release run's `equiv` and `rtl` checks carry no such note. The synthesized cell count fell
+from 49,750 to 49,179.
 
 Weaknesses known to us:
 
 - The SRAMs have only a typical Liberty view and no layout, so timing through them, their power and the drop are
   estimates, and DRC and LVS take them as black boxes.
-- The margins are thin: setup at SS is +0.44 ps at the add stage, and hold at FF +2.2 ps
-  (`u_pipe.u_xbar.sts[74]_reg/D`). The block holds no hold margin for a chip-level flat timing run that reads its
-  hold a few ps worse than the block alone; doc/integration.rst says so.
-- The DRC check runs the deck on a draw of 82 of the die's 408 windows. Three further draws (seeds 2 to 4) passed
-  on the same layout (`runs/10_release.rst`); no run covered every window.
-- The ECO round is one round of repair. Its detailed route passes stop at five; the release run needed three.
-- The route stage's `repair_design` runs with `scan_mode` under case analysis, so the `scan_mode` tree is not
-  repaired after global routing, and its far branch breaks the slew limit once routed. The ECO round mends it
-  (one buffer).
-- The route and final stages read their SPEF once for both corners, which times hold at FF about 3 ps worse than
-  sign-off (-5.2 against -2.4 ps on `6_final`). The ECO round reads it once per corner and agrees with sign-off.
-- About 6,100 hold buffers follow the tree, 3,700 of them at scan inputs, because chains stitched by place join
-  registers behind different clock gates. The leaf balancing brought the count down from 9,973 on this netlist, but
-  a chain order that follows the clock gates is not written.
+- Setup at SS is +2.5 ps (the multiply stage of `lane[1]`). Hold at FF is +9.0 ps, at an SRAM write-data pin; the
+  ECO round repairs hold to 9 ps in its own view, so that sign-off keeps at least +5 ps at FF as an allowance for a
+  chip-level flat run, which reads hold inside a block a few ps worse than the block alone. doc/integration.rst says so.
+- The clock slew at TT is 58.5 ps against a limit of 60 ps, at one clock gate of `u_pipe.lane[4].u_lane` (14
+  registers) whose routed net reads 8 to 9 ps above its estimate at the tree stage (49.8 ps worst there). No step
+  resizes a gate from the routed slew.
+- 388 leaf balancing buffers remain: leaves whose registers arrive 20 ps or more ahead of the late tenth are still
+  delayed, since without the balancing (trial x4, `runs/12_clock_gates.rst`) 450 more hold buffers took their place.
+- The SRAM clock pins arrive ahead of the registers on purpose (hold margin at their inputs), so the insertion delay
+  window over registers and SRAM pins together (205.7 to 317.8 ps at SS) is wider than the registers' own.
+  `checks/clock_latency.tcl` reports that window and judges only the registers.
+- The route and final stages read their SPEF once for both corners, which times hold at FF a little worse than
+  sign-off (+3.0 ps against +4.1 ps on the first release run's `6_final`). The ECO round reads it once per corner
+  and agrees with sign-off.
+- The DRC check runs the deck on a draw of 82 of the die's 408 windows. No run covered every window; in 1.0 three
+  further draws passed (`runs/10_release.rst`), and none was run on the 1.1 layout.
+- The ECO round is one round of repair. Its detailed route passes stop at five; the 1.1 release run needed three.
 - Two gates of the R10 fault, those of the active RU map and shifts, are caught only through the rest of its patch.
 - The bench simulates only the RTL's default `LANES`; the pipeline was unit-tested at 3 to 6 lanes, the whole block
   only at 5. The phase sweep between `clk` and `cfg_clk` runs in zero-delay RTL, so it tests edge counts and event
@@ -231,19 +230,3 @@ Weaknesses known to us:
   `flow/scripts/eco_finish.tcl` repeat their output steps.
 - The locked limits give `cells = 100000` where the specification plans about 50,000; the size check is therefore
   looser than the specification.
-
-Weaknesses of the 1.1 candidate (`runs/13_release_1_1.rst`):
-
-- Hold at FF is +4.1 ps against the 1.1 target of +5 ps. The ECO round repaired hold only below 0 ps and to 4 ps in
-  its own view. The flow now repairs every endpoint below 9 ps; that was tried on the candidate's routed layout
-  (+9.0 ps at sign-off) but not yet in a whole run from a clean build.
-- The clock slew at TT is 58.5 ps against a limit of 60 ps, at one clock gate of `u_pipe.lane[4].u_lane` (14
-  registers) whose routed net reads 8 to 9 ps above its estimate at the tree stage. No step resizes a gate from the
-  routed slew.
-- 388 leaf balancing buffers remain: leaves whose registers arrive 20 ps or more ahead of the late tenth are still
-  delayed, since without the balancing (trial x4, `runs/12_clock_gates.rst`) 450 more hold buffers took their place.
-- The SRAM clock pins arrive ahead of the registers on purpose (hold margin at their inputs), so the insertion delay
-  window over registers and SRAM pins together is wider than the registers' own. `checks/clock_latency.tcl` reports
-  that window and judges only the registers.
-- The route and final stages read their SPEF once for both corners, as in 1.0: their hold at FF (+3.0 ps) reads
-  1.1 ps below sign-off's.
