@@ -321,7 +321,9 @@ CI
 
 ``.ci/run`` in a fresh clone with an empty HOME gave ``8 passed, 0 failed`` on ``9c2099e`` (1,052 s) and on
 ``a5c2bae`` (1,257 s, run at low priority beside the route stage), whose flow scripts equal ``cb52119``'s.
-On ``814bf63`` it gave ``8 passed, 0 failed`` in 1,392 s, beside the second release run's synthesis and placement.
+On ``814bf63`` it gave ``8 passed, 0 failed`` in 1,392 s, beside the second release run's synthesis and placement,
+and on ``01d981a``, the commit that declares 1.1, ``8 passed, 0 failed`` in 1,280 s (at low priority, beside the
+confirmation run's synthesis and placement).
 
 A confirmation run, a fresh clone of ``8f25342`` itself with another empty build, started ``make signoff THREADS=8
 SIGNOFF_FLAGS="-j 12 --release"`` at 02:34; its outcome is not part of this record yet.
