@@ -316,6 +316,34 @@ Against the 1.0 release run and the targets of 1.1:
      - 4,896 s, 15,388
      -
 
+Further DRC draws on the 1.1 release layout
+-------------------------------------------
+
+The DRC check runs the deck on a draw of 82 of the die's 408 windows of 10 um. Three more draws ran on the second
+release run's ``7_eco`` in its own build (``signoff run signoff/smap.toml -j 6 --only drc --seed N``, each with its
+own ``--out``, one after another beside the confirmation run):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Result
+     - Markers in the rules that stock blocks break too (not judged)
+   * - sign-off's own (no seed)
+     - 0 violations, 3 of 3 items passed
+     - 25,936 in 16 rules
+   * - ``--seed 2``
+     - ``PASS drc 3 of 3 items passed`` (1,137 s)
+     - 26,869 in 17 rules
+   * - ``--seed 3``
+     - ``PASS drc 3 of 3 items passed`` (1,158 s)
+     - 28,215 in 17 rules
+   * - ``--seed 4``
+     - ``PASS drc 3 of 3 items passed`` (1,146 s)
+     - 27,402 in 17 rules
+
+The draws may overlap, and their union was not counted, so this is not a DRC of the whole die.
+
 CI
 --
 
