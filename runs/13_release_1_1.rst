@@ -353,5 +353,15 @@ On ``814bf63`` it gave ``8 passed, 0 failed`` in 1,392 s, beside the second rele
 and on ``01d981a``, the commit that declares 1.1, ``8 passed, 0 failed`` in 1,280 s (at low priority, beside the
 confirmation run's synthesis and placement).
 
-A confirmation run, a fresh clone of ``8f25342`` itself with another empty build, started ``make signoff THREADS=8
-SIGNOFF_FLAGS="-j 12 --release"`` at 02:34; its outcome is not part of this record yet.
+Confirmation run, ``8f25342``
+-----------------------------
+
+A fresh clone of ``8f25342`` itself, the signed-off commit, with ``build/`` an empty link to another new folder under
+/var/cache, ran ``make signoff THREADS=8 SIGNOFF_FLAGS="-j 12 --release"`` in one go from 02:34 to 05:39, beside the
+CI run on ``01d981a`` and the three DRC draws above. Its stages took 9,461 s (route 4,954 s) and it ended::
+
+  SIGNOFF PASS smap: 31 passed; not applicable: frozen, antenna, levels
+  8 passed, 0 failed
+
+Its ``7_eco.def`` equals the second release run's byte for byte, and each of sign-off's 101 figures equals that run's.
+So one clean ``make signoff`` of the signed-off commit, with nothing taken from another build, passes ``--release``.

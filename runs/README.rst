@@ -458,3 +458,13 @@ macros. The record column names the file in this folder that tells the story of 
      - 0 (sign-off's drc, lvs and routing)
      - 2,684 hold buffers, 388 balancing buffers, 7,578.1 um2; every 1.1 target met
      - ``13_release_1_1.rst``
+   * - 1.1 confirmation run, fresh clone of ``8f25342``, one ``make signoff`` with ``--release``
+     - 5
+     - 7_eco, hand-off views, whole sign-off (SIGNOFF PASS with --release, 31 passed), own checks 8 of 8
+     - +2.5
+     - 0.0
+     - +9.0
+     - 0
+     - 0 (sign-off's drc, lvs and routing)
+     - ``7_eco.def`` and every sign-off figure equal to the second release run's
+     - ``13_release_1_1.rst``

@@ -24,7 +24,9 @@ stage. With 8f25342 pulled, the same `make signoff` in that build redid no stage
 
     SIGNOFF PASS smap: 31 passed; not applicable: frozen, antenna, levels
 
-with `--release` and nothing pending, and the project's own checks passed 8 of 8. The routed layout `6_final`
+with `--release` and nothing pending, and the project's own checks passed 8 of 8. A confirmation run, one clean `make
+signoff` of a fresh clone of 8f25342 with another empty `build/`, gave the same verdict, a byte-equal `7_eco.def` and
+the same figures, in 3 h 5 min. The routed layout `6_final`
 left 40 hold endpoints below the ECO round's 9 ps margin; the scripted ECO round (`make eco`) mends them on the
 routed database, routes only the nets that it changed with every other net held as it is, and checks each pass with
 the router's checker (`runs/09_routed_eco.rst`). The SRAMs have typical-only timing views and no layout, so every
@@ -132,8 +134,8 @@ Version 1.1 is rebuilt and signed off from a clean checkout of its commit with
 
     make signoff THREADS=8 SIGNOFF_FLAGS="-j 12 --release"
 
-in about three and a half hours on 15 cores: 2 h 40 min of stages to the hand-off views, then sign-off and the own
-checks (`runs/13_release_1_1.rst`). Version 1.0 is rebuilt in the same way from a checkout of cfb377b, in about five
+in about three hours on 15 cores: 2 h 40 min of stages to the hand-off views, then sign-off and the own checks (the
+confirmation run of `runs/13_release_1_1.rst`, 3 h 5 min). Version 1.0 is rebuilt in the same way from a checkout of cfb377b, in about five
 hours (`runs/10_release.rst`). `build/` holds every result. Stages are redone when the content of their inputs changes. `THREADS` (default 8) pins
 the thread count, since runs repeat exactly at a fixed count.
 
