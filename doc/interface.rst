@@ -370,9 +370,12 @@ Some core events change several bits. A read can see such a change half done in 
   of that set cleared.
 - Bits that change at the same core edge pass separate synchronizers. These are ``CORE_RESET``, the sticky bits
   and a complete bit when an apply with ``CLEAR_STICKY`` or ``DISCARD_LOAD`` is armed, several ``CLIPPED`` bits
-  set by one tone, and every core bit at a core reset. One read may show some of them changed and the rest not,
-  and the next read shows all of them changed. A sticky bit whose event comes at the arm edge of a clear is the
+  set by one tone, and every core bit but ``ACTIVE_SET`` at edge 4 of a core reset. One read may show some of them
+  changed and the rest not, and the next read shows all of them changed. A sticky bit whose event comes at the arm edge of a clear is the
   exception: it stays set, and no read shows it cleared.
+- A core reset returns ``ACTIVE_SET`` to 0 at edge 3, with the tone pipeline, and the other core bits at edge 4.
+  A read that samples the core in the cycle between returns ``ACTIVE_SET`` at 0 with every other core bit as it
+  was.
 
 .. list-table:: ``STATUS`` around a change of the active set
    :header-rows: 1
@@ -510,11 +513,11 @@ from the first rising edge that samples the reset low.
      - Transfers are taken as usual.
      - Accesses are taken as usual. The access taken at edge 2 is the last.
    * - 3
-     - The last tone and steering word can be taken. ``tin_ready`` and ``sld_ready`` go low, and the ``tout_``
-       outputs are reset.
+     - The last tone and steering word can be taken. ``tin_ready`` and ``sld_ready`` go low, and the tone
+       pipeline is reset: the ``tout_`` outputs, and ``ACTIVE_SET``, which returns to 0.
      - ``reg_ack`` goes low.
    * - 4
-     - The logic behind the ports is reset.
+     - The rest of the logic behind the ports is reset, the other core status bits with it.
      - The configuration logic is reset.
 
 A transfer taken before its port's ready goes low is in flight and is lost with the reset, like the rest of the
