@@ -4,7 +4,7 @@ export BUILD_DIR ?= build/smap
 OPENROAD = openroad -no_init -no_splash -exit -threads $(THREADS)
 YOSYS = yosys
 
-.PHONY: all synth floorplan pdn scan place ci-flow check-floorplan run views signoff ci clean FORCE
+.PHONY: all synth floorplan pdn scan place ci-flow check-floorplan run views clip-net-diff signoff ci clean FORCE
 .SECONDEXPANSION:
 
 all: place
@@ -106,6 +106,13 @@ VIEW_FILES = $(DESIGN_NAME).lef $(DESIGN_NAME)_ss.lib $(DESIGN_NAME)_ff.lib $(DE
 views: clip-handoff
 	@mkdir -p views
 	cp $(addprefix $(CLIP_DIR)/handoff/,$(VIEW_FILES)) views/
+
+# NETS REROUTED BY CAUSE
+# A net-by-net comparison of the ECO layout's wires with 1.1's, each changed net put under the ECO list that routed
+# it. It fails on a net whose wires changed although the ECO did not route it. Not part of sign-off.
+clip-net-diff: clip-eco
+	python3 flow/scripts/clip_net_diff.py $(BUILD_DIR)/7_eco.def $(CLIP_DIR)/7_eco.def $(CLIP_DIR)/eco \
+	  $(CLIP_DIR)/reports/clip_net_diff.txt
 
 # SIGN-OFF
 # The whole sign-off of 1.1 and of the clip-status ECO on it: every stage to GDS and the hand-off views, the signoff
