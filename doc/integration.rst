@@ -220,9 +220,10 @@ The scan figures are those of the functional view, in which ``scan_en`` and ``sc
 No port path starts or ends at an SRAM, so none of the figures above rests on the typical-only SRAM views. The
 internal paths through the SRAMs do, and the block's own timing figures for them are estimates.
 
-The block's own margins are thin for setup and modest for hold. At sign-off of the release layout, setup at SS is
-+2.5 ps (the multiply-add of ``u_pipe.lane[1]``) and hold at FF +9.0 ps (``u_steer.gen_row[0].u_ram.u_ram/wd_in[55]``,
-an SRAM write-data pin). The ECO round repairs hold to 9 ps in its own view, so that sign-off keeps at least +5 ps at
+The block's own margins are thin for setup and modest for hold. At sign-off of the 1.2 release layout, setup at SS
+is +2.6 ps (the multiply-add of ``u_pipe.lane[1]``) and hold at FF +7.7 ps (``clipped_sticky[0]_reg/SI``, a scan
+link of the clip-status change; in 1.1, +9.0 ps at ``u_steer.gen_row[0].u_ram.u_ram/wd_in[55]``, an SRAM
+write-data pin). The ECO rounds repair hold to 9 ps in their own view, so that sign-off keeps at least +5 ps at
 FF. A chip-level timing run that reads the block flat, with its netlist and SPEF, may find hold inside the block a few
 ps worse than the block alone did, from the chip's clock at our pin and its own parasitics at the boundary; those
 5 ps are the block's allowance for it. Such a run must still time the block's internal hold paths, not only the
@@ -245,6 +246,8 @@ From version 1.2 ``views/`` holds the views of the clip-status ECO layout (``bui
   port budgets of the top must be read again from these views.
 - SDC: the port budgets' reference pin is the register nearest the tree's mean arrival, which the new flops moved
   for ``cfg_clk``; the budgets themselves are unchanged. The per-library-cell derate lines are now written sorted.
+- Timing inside the block: hold at FF is +7.7 ps (1.1: +9.0 ps), at a scan link of the change; the 5 ps allowance for a flat
+  chip-level run holds with 2.7 ps to spare. The release run's figures are in the README.
 
 Clocks and resets
 -----------------

@@ -478,3 +478,33 @@ macros. The record column names the file in this folder that tells the story of 
      - 0
      - 88 added
      - ``14_clip_eco.rst``
+   * - 1.2 release run, fresh clone of ``db55272``, ``make signoff`` with ``--release``: 1.1 and the clip-status ECO from an empty build
+     - 5
+     - 1.1 ``7_eco`` and the ECO layout, both sign-offs (PASS, ``lock`` not applicable outside the project's place), own checks 8 of 8 on each
+     - +2.6
+     - 0
+     - +7.7
+     - 0
+     - 0 (sign-off's drc, lvs and routing)
+     - 88 added, 311 nets rerouted, ECO 2,753 s; figures equal to the first ECO run's
+     - ``15_release_1_2.rst``
+   * - the same build beside the locked limits at ``f4fe23b``, ``make signoff`` with ``--release``, no stage redone
+     - 5
+     - both sign-offs with ``lock`` compared
+     - +2.6
+     - 0
+     - +7.7
+     -
+     - 0
+     - the 1.2 verdicts
+     - ``15_release_1_2.rst``
+   * - 1.2 confirmation run, fresh clone of ``f4fe23b`` beside the locked limits, ``make signoff`` with ``--release``
+     - 5
+     - killed in detailed routing (out of memory beside two sign-offs)
+     - +1.0 (cts)
+     - 0
+     - +10.9 (cts)
+     - 0
+     -
+     - stage lines equal to the release run's up to the tree
+     - ``15_release_1_2.rst``
