@@ -65,6 +65,15 @@ sign-off's (``smap_clip``: cells_added 88, cells_removed 0, cells_resized 0, cel
 setup +2.557 ps at SS, hold +7.715 ps at FF, 70.834 mW, IR drop 2.51%, clock slew 58.535 ps). The own checks passed
 8 of 8 on each layout again, and ``make signoff`` exited with 0. These are the verdicts of version 1.2.
 
+Record runs
+-----------
+
+On the same build at ``f4fe23b``, each in a run of its own with its own ``--out``:
+``signoff run signoff/smap.toml --record -j 4`` gave ``SIGNOFF PASS smap: 29 passed; not applicable: frozen,
+antenna, rebuilt, levels, record``, and ``signoff run signoff/smap_clip.toml --record -j 8`` gave ``SIGNOFF PASS
+smap_clip: 31 passed; not applicable: antenna, levels, record``. Neither changed ``runs/signoff.csv``, which already
+held the figures of both names from the first ECO run, so nothing was committed from them.
+
 Confirmation run, killed
 ------------------------
 

@@ -496,7 +496,7 @@ macros. The record column names the file in this folder that tells the story of 
      - +7.7
      -
      - 0
-     - the 1.2 verdicts
+     - the 1.2 verdicts; then ``--record`` runs of both names, ``runs/signoff.csv`` unchanged
      - ``15_release_1_2.rst``
    * - 1.2 confirmation run, fresh clone of ``f4fe23b`` beside the locked limits, ``make signoff`` with ``--release``
      - 5

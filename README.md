@@ -36,7 +36,8 @@ sign-off configuration, `signoff/smap_clip.toml`, with the same limits, a `[froz
 own goals. The release run is `runs/15_release_1_2.rst`: a fresh clone with an empty `build/` ran `make signoff
 THREADS=8 SIGNOFF_FLAGS="-j 12 --release"`, which built 1.1 and the ECO from synthesis and signed off both; it lay
 where `signoff` finds no locked limits, so the same build was signed off again beside them at f4fe23b, with no stage
-redone, which gave the verdicts above. A second clean run of a fresh clone of f4fe23b beside the
+redone, which gave the verdicts above. The separate `--record` runs of both names on that build left
+`runs/signoff.csv` as committed. A second clean run of a fresh clone of f4fe23b beside the
 locked limits, started as confirmation, was killed for lack of memory in its route stage while the sign-offs ran
 beside it (open items).
 
