@@ -74,6 +74,13 @@ antenna, rebuilt, levels, record``, and ``signoff run signoff/smap_clip.toml --r
 smap_clip: 31 passed; not applicable: antenna, levels, record``. Neither changed ``runs/signoff.csv``, which already
 held the figures of both names from the first ECO run, so nothing was committed from them.
 
+Further DRC draws
+-----------------
+
+``signoff run signoff/smap_clip.toml --only drc --seed 2`` and ``--seed 3`` on the ECO layout (own ``--out`` each)
+passed, 3 of 3 items each, on other draws of 82 of the 408 windows. Which windows hold new cells was not counted,
+nor the union of the draws.
+
 Confirmation run, killed
 ------------------------
 

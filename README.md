@@ -251,8 +251,9 @@ Weaknesses known to us:
   sign-off (+3.0 ps against +4.1 ps on the first release run's `6_final`). The ECO round reads it once per corner
   and agrees with sign-off.
 - The DRC check runs the deck on a draw of 82 of the die's 408 windows. Three further draws (seeds 2 to 4) passed
-  on the 1.1 release layout (`runs/13_release_1_1.rst`), as on 1.0's; no run covered every window, and the union of
-  the draws was not counted.
+  on the 1.1 release layout (`runs/13_release_1_1.rst`), as on 1.0's, and two (seeds 2 and 3) on the 1.2 ECO layout
+  (`runs/15_release_1_2.rst`); no run covered every window, the union of the draws was not counted, and whether the
+  draws hold every window with a new cell of the ECO was not checked.
 - The ECO round is one round of repair. Its detailed route passes stop at five; the 1.1 release run needed three.
 - Two gates of the R10 fault, those of the active RU map and shifts, are caught only through the rest of its patch.
 - The bench simulates only the RTL's default `LANES`; the pipeline was unit-tested at 3 to 6 lanes, the whole block
