@@ -4,7 +4,7 @@ export BUILD_DIR ?= build/smap
 OPENROAD = openroad -no_init -no_splash -exit -threads $(THREADS)
 YOSYS = yosys
 
-.PHONY: all synth floorplan pdn scan place ci-flow check-floorplan run views clip-net-diff signoff ci clean FORCE
+.PHONY: all synth floorplan pdn scan place ci-flow check-floorplan run views signoff ci clean FORCE
 .SECONDEXPANSION:
 
 all: place
@@ -95,45 +95,30 @@ include flow/closure.mk
 eco_INPUTS += flow/scripts/eco_common.tcl flow/scripts/eco_route.py flow/scripts/eco_check.tcl \
   flow/scripts/eco_finish.tcl
 
-# VERSION 1.2
-include flow/clip.mk
-
 # HAND-OFF VIEWS
 # The LEF, both Liberty files and the SDC of each mode are committed in views/, and sign-off holds them to the
-# ones that make rebuilds. From version 1.2 they are the views of the clip-status ECO layout. The GDS, netlist and
-# SPEF stay in the build.
+# ones that make rebuilds. The GDS, netlist and SPEF stay in the build.
 VIEW_FILES = $(DESIGN_NAME).lef $(DESIGN_NAME)_ss.lib $(DESIGN_NAME)_ff.lib $(DESIGN_NAME)_func.sdc $(DESIGN_NAME)_shift.sdc
-views: clip-handoff
+views: handoff
 	@mkdir -p views
-	cp $(addprefix $(CLIP_DIR)/handoff/,$(VIEW_FILES)) views/
-
-# NETS REROUTED BY CAUSE
-# A net-by-net comparison of the ECO layout's wires with 1.1's, each changed net put under the ECO list that routed
-# it. It fails on a net whose wires changed although the ECO did not route it. Not part of sign-off.
-clip-net-diff: clip-eco
-	python3 flow/scripts/clip_net_diff.py $(BUILD_DIR)/7_eco.def $(CLIP_DIR)/7_eco.def $(CLIP_DIR)/eco \
-	  $(CLIP_DIR)/reports/clip_net_diff.txt
+	cp $(addprefix $(HANDOFF_DIR)/,$(VIEW_FILES)) views/
 
 # SIGN-OFF
-# The whole sign-off of 1.1 and of the clip-status ECO on it: every stage to GDS and the hand-off views, the signoff
-# command on each configuration, then the project's own checks on each layout, the ECO's on its patched sources.
-# SIGNOFF_FLAGS passes options to the signoff command, such as --record after a change that moves its figures, or
-# --release. The command takes the two in separate runs. Each step runs whatever the ones before it gave, and the
-# target fails unless all four exited with 0.
+# The whole sign-off from a clean checkout: every stage to GDS and the hand-off views, the signoff command, then the
+# project's own checks. SIGNOFF_FLAGS passes options to the signoff command, such as --record after a change that
+# moves its figures, or --release. The command takes the two in separate runs. Each step runs whatever the one before
+# it gave, and the target fails unless both exited with 0.
 SIGNOFF_FLAGS ?=
 SIGNOFF_STATUS = build/signoff.status
-signoff: final eco handoff clip-eco clip-handoff
+signoff: final eco handoff
 	@rm -f $(SIGNOFF_STATUS)
 	signoff run signoff/smap.toml $(SIGNOFF_FLAGS); echo "smap signoff exit $$?" >> $(SIGNOFF_STATUS)
-	signoff run signoff/smap_clip.toml $(SIGNOFF_FLAGS); echo "smap_clip signoff exit $$?" >> $(SIGNOFF_STATUS)
 	checks/run_all.sh $(BUILD_DIR); echo "smap checks exit $$?" >> $(SIGNOFF_STATUS)
-	checks/run_all.sh --sources $(CLIP_DIR) --start $(BUILD_DIR) $(CLIP_DIR); \
-	  echo "smap_clip checks exit $$?" >> $(SIGNOFF_STATUS)
 	@cat $(SIGNOFF_STATUS)
-	@test $$(grep -c ' exit 0$$' $(SIGNOFF_STATUS)) -eq 4
+	@test $$(grep -c ' exit 0$$' $(SIGNOFF_STATUS)) -eq 2
 
 # CONTINUOUS INTEGRATION
-# Function checks on the sources and on the patched copy of the clip-status ECO, the flow through global placement
+# Function checks on the sources, the flow through global placement
 # with its own stops, the early sign-off on the placed database, the floorplan check, and the model's self-test.
 # Each step counts as one test. The goals hold the bench's latency and the die area, so the function checks run with
 # the placement check on the database that global placement legalizes.
@@ -148,8 +133,6 @@ ci:
 	step vectors sh -c 'python3 tests/gen_cases.py && git diff --exit-code tests/cases'; \
 	step xprop checks/xprop.sh $(CI_DIR)/xprop; \
 	step reset_sync checks/reset_sync.sh; \
-	step clip_sources $(MAKE) --no-print-directory clip-sources; \
-	step signoff_clip signoff run signoff/smap_clip.toml --only lock,design,bench --out $(CI_DIR)/clip; \
 	step flow $(MAKE) --no-print-directory ci-flow THREADS=$(THREADS); \
 	step signoff_function signoff run signoff/smap.toml --only lock,design,bench,mutants,coverage,placement,goals \
 	  -D stage=global_place --out $(CI_DIR)/function; \
@@ -158,4 +141,4 @@ ci:
 	test $$failed -eq 0
 
 clean:
-	rm -rf $(BUILD_DIR) $(CLIP_DIR)
+	rm -rf $(BUILD_DIR)

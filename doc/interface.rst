@@ -200,8 +200,11 @@ acts after it, so the set's complete bit is cleared and the next kept word must 
 ``sld_ready`` is also low while the skid buffer is full, and during a core reset as given under `Resets`_.
 
 A steering write and a tone read of the same macro never meet in one cycle. The read goes first and the write waits
-in the skid buffer, so writes may stall but tone reads never do. They always address different sets, so their order
-makes no difference to any output. A word taken before an apply arms its set is still written into that set.
+in the skid buffer, so writes may stall but tone reads never do. A word taken before an apply arms its set is still
+written into that set. Reads and writes mostly address different sets, but not always: a word taken at or just before
+the edge that arms its set can still be waiting when a packet start makes that set active, and it is then written
+into the active set a few edges later, at the times that the specification's write schedule gives. A tone of that
+packet that reads the word's group before the write gets the old word, and the tones read after it the new one.
 
 Register port
 -------------
@@ -595,8 +598,9 @@ not taken, while tones, steering words and the core's settings go on. `Resets`_ 
        then clear and the next kept word must carry ``sld_first``.
      - ``test=apply_race``, ``test=steer_lock``
    * - A steering write and a tone read of the same macro
-     - The read goes first and the write waits in the skid buffer, so tone reads never stall. They address
-       different sets, so the order does not change any output.
+     - The read goes first and the write waits in the skid buffer, so tone reads never stall. A word taken at or
+       just before the arm edge can be written into the set after a packet start has made it active: tones read
+       before the write get the old word, tones read after it the new one.
      - ``test=steer_reset``, with ``sld_valid`` held high behind back-to-back tones
    * - Status bits that change together
      - As under `Register map`_, after the ``STATUS`` bits.

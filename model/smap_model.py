@@ -41,9 +41,13 @@ STATUS_RU_ERROR = 1 << 5
 STATUS_SET0_COMPLETE = 1 << 6
 STATUS_SET1_COMPLETE = 1 << 7
 STATUS_ACTIVE_SET = 1 << 8
+STATUS_CLIPPED0 = 1 << 9
+STATUS_CLIPPED1 = 1 << 10
+STATUS_CLIPPED2 = 1 << 11
+STATUS_CLIPPED3 = 1 << 12
 
 # Bits 0 and 1 depend on handshake timing, which a transaction-level model cannot know.
-STATUS_PREDICTED = 0x1FC
+STATUS_PREDICTED = 0x1FFC
 
 QUARTER_WAVE = [math.floor(16384 * math.sin(2 * math.pi * i / 256) + 0.5) for i in range(65)]
 
@@ -95,6 +99,11 @@ def saturate(value, bits=SAMPLE_BITS):
     low = -(1 << (bits - 1))
     high = (1 << (bits - 1)) - 1
     return max(low, min(high, value))
+
+
+def clips(value):
+    """True where an output value lies outside -2048 to 2047 before saturation."""
+    return not SAMPLE_MIN <= value <= SAMPLE_MAX
 
 
 # PACKING
@@ -171,10 +180,24 @@ class SymbolList(list):
 
 
 class ToneList(list):
-    """Output tones of a packet, with the sticky events it raised (ru_error, stbc_overflow)."""
+    """Output tones of a packet, with the sticky events it raised (ru_error, stbc_overflow).
+
+    clips holds one chain mask per output tone, bit r set where chain r clipped.
+    """
 
     ru_error = False
     stbc_overflow = False
+
+    def __init__(self, *tones):
+        super().__init__(*tones)
+        self.clips = []
+
+    def clipped(self):
+        """Chains that clipped in any tone of the packet, bit r for chain r."""
+        mask = 0
+        for tone_mask in self.clips:
+            mask |= tone_mask
+        return mask
 
 
 def mark_packet(symbols):
@@ -438,17 +461,23 @@ def round_rows(sums):
              check_signed(round_half_up(q, drop), ROUNDED_BITS, "rounded sum")) for i, q in sums]
 
 
-def rotate(rounded, rotation):
-    """Multiplies one rounded row by C - jS, rounds half up to an integer and saturates to 12 bits."""
+def rotate_unsaturated(rounded, rotation):
+    """Multiplies one rounded row by C - jS and rounds half up to an integer, before the saturation."""
     y_i, y_q = rounded
     c, s = rotation
     z_i = y_i * c + y_q * s
     z_q = y_q * c - y_i * s
-    return saturate(round_half_up(z_i, 16)), saturate(round_half_up(z_q, 16))
+    return round_half_up(z_i, 16), round_half_up(z_q, 16)
 
 
-def map_tone(sts, ru, tone, settings, store):
-    """Maps one tone of four STS pairs to four chain samples; returns (outputs, ru_error).
+def rotate(rounded, rotation):
+    """Multiplies one rounded row by C - jS, rounds half up to an integer and saturates to 12 bits."""
+    z_i, z_q = rotate_unsaturated(rounded, rotation)
+    return saturate(z_i), saturate(z_q)
+
+
+def chain_values(sts, ru, tone, settings, store):
+    """The four chains of one tone before the saturation; returns (values, ru_error).
 
     The steering word is read from settings.steer_set for every tone, so an unloaded group raises
     UnwrittenWord even where the RU map zeroes the columns.
@@ -456,15 +485,31 @@ def map_tone(sts, ru, tone, settings, store):
     columns, ru_error = crossbar(sts, ru, settings.ru_map)
     matrix = store.matrix(settings.steer_set, tone_group(tone))
     rounded = round_rows(row_sums(matrix, columns))
-    outputs = [rotate(rounded[r], phasor(phase_index(tone, settings.shift[r]))) for r in range(ROWS)]
-    return outputs, ru_error
+    values = [rotate_unsaturated(rounded[r], phasor(phase_index(tone, settings.shift[r]))) for r in range(ROWS)]
+    return values, ru_error
+
+
+def clip_mask(values):
+    """Chains whose I or Q value lies outside the 12-bit range, bit r for chain r."""
+    mask = 0
+    for r, (i, q) in enumerate(values):
+        if clips(i) or clips(q):
+            mask |= 1 << r
+    return mask
+
+
+def map_tone(sts, ru, tone, settings, store):
+    """Maps one tone of four STS pairs to four chain samples; returns (outputs, ru_error)."""
+    values, ru_error = chain_values(sts, ru, tone, settings, store)
+    return [(saturate(i), saturate(q)) for i, q in values], ru_error
 
 
 def process_packet(symbols, settings, store):
     """Runs one packet (list of symbols, each a list of tones) through the block on fixed settings.
 
     Returns a ToneList of output tones in output order, each with its chain samples as data and its
-    own ru, tone and markers, and with the ru_error and stbc_overflow events of the packet.
+    own ru, tone and markers, with the ru_error and stbc_overflow events of the packet and the chains
+    that each tone clipped.
     """
     symbols = coerce_symbols(symbols)
     check_packet(symbols)
@@ -480,9 +525,10 @@ def process_packet(symbols, settings, store):
 
     for symbol in encoded:
         for tone in symbol:
-            outputs, ru_error = map_tone(tone.data, tone.ru, tone.tone, settings, store)
+            values, ru_error = chain_values(tone.data, tone.ru, tone.tone, settings, store)
             output.ru_error = output.ru_error or ru_error
-            output.append(tone.copy(data=outputs))
+            output.clips.append(clip_mask(values))
+            output.append(tone.copy(data=[(saturate(i), saturate(q)) for i, q in values]))
     return output
 
 
@@ -505,7 +551,9 @@ class SmapModel:
     """The whole block at transaction level; calls take effect in the order they are made.
 
     An apply arms at once, so APPLY_BUSY and APPLY_QUEUED always read 0, and status bits read their
-    settled values (compare reg_read(STATUS) under STATUS_PREDICTED).
+    settled values (compare reg_read(STATUS) under STATUS_PREDICTED). A packet is sent whole, so the
+    order of the calls alone puts a clip before or after a clear, and a tone lost to a core reset is
+    simply not sent.
     """
 
     def __init__(self, store=None):
@@ -517,6 +565,7 @@ class SmapModel:
         self.late_symbol_seen = False
         self.stbc_overflow_seen = False
         self.ru_error_seen = False
+        self.clipped = 0
         self.set_complete = [False, False]
         self.load_open = False
         self.dropping_tones = True
@@ -570,6 +619,9 @@ class SmapModel:
             word |= STATUS_SET1_COMPLETE
         if self.active.steer_set:
             word |= STATUS_ACTIVE_SET
+        for r in range(ROWS):
+            if self.clipped >> r & 1:
+                word |= STATUS_CLIPPED0 << r
         return word
 
     # settings
@@ -585,6 +637,7 @@ class SmapModel:
             self.late_symbol_seen = False
             self.stbc_overflow_seen = False
             self.ru_error_seen = False
+            self.clipped = 0
         if discard_load:
             self.set_complete[1 - self.active.steer_set] = False
             self.load_open = False
@@ -675,9 +728,17 @@ class SmapModel:
         self.adopt(self.armed)
 
         output = process_packet(symbols, self.active, self.store)
+        self.record(output)
+        return output
+
+    def record(self, output):
+        """Takes the sticky events of a packet's output tones into the status bits.
+
+        send_packet calls it, and a caller that runs process_packet itself calls it for tones that are sent.
+        """
         self.ru_error_seen = self.ru_error_seen or output.ru_error
         self.stbc_overflow_seen = self.stbc_overflow_seen or output.stbc_overflow
-        return output
+        self.clipped |= output.clipped()
 
     # resets
     def core_reset(self):
@@ -693,6 +754,7 @@ class SmapModel:
         self.late_symbol_seen = False
         self.stbc_overflow_seen = False
         self.ru_error_seen = False
+        self.clipped = 0
         self.set_complete = [False, False]
         self.load_open = False
         self.dropping_tones = True

@@ -215,6 +215,99 @@ def agrees_with_floating_point():
                     raise AssertionError("chain %d of %r differs from %r by %.3f" % (r, outputs[r], exact, error))
 
 
+# CLIPPING
+def row_clip_matrix(row, clipping=16390, edge=16387):
+    """Column 0 steers every row, and only the given row reaches past the 12-bit range."""
+    zero = (0, 0)
+    return [[(clipping if r == row else edge, 0), zero, zero, zero] for r in range(4)]
+
+
+@test
+def clip_range_edges():
+    no_shift = (16384, 0)
+    expect(sm.rotate_unsaturated((8189, -8192), no_shift), (2047, -2048))
+    expect(sm.rotate_unsaturated((8190, -8195), no_shift), (2048, -2049))
+    expect(sm.rotate((8190, -8195), no_shift), (2047, -2048))
+    expect([sm.clips(value) for value in (2047, 2048, -2048, -2049)], [False, True, False, True])
+    expect(sm.clip_mask([(2047, -2048), (0, 2048), (-2049, 0), (0, 0)]), 0b0110)
+
+
+@test
+def clip_of_each_chain_alone():
+    store = sm.SteeringStore()
+    for row in range(4):
+        load_matrix(store, 0, row, row_clip_matrix(row))
+    samples = {"I high": (2047, 0), "I low": (-2048, 0), "Q high": (0, 2047), "Q low": (0, -2048)}
+    for row in range(4):
+        for name, sample in samples.items():
+            sts = [sample, (-2048, 2047), (2047, -2048), (1, 1)]
+            values, _ = sm.chain_values(sts, 0, 16 * row, sm.Settings.reset(), store)
+            expect((name, sm.clip_mask(values)), (name, 1 << row))
+            outputs, _ = sm.map_tone(sts, 0, 16 * row, sm.Settings.reset(), store)
+            expect(len(set(outputs)), 1)
+
+
+@test
+def clip_after_rotation():
+    store = sm.SteeringStore()
+    load_matrix(store, 0, 0, diagonal((16384, 0)))
+    sts = [(1500, 1500), (0, 0), (0, 0), (0, 0)]
+    values, _ = sm.chain_values(sts, 0, 1, settings_with(shift=[32, 0, 0, 0]), store)
+    expect(values[0], (2121, 0))
+    expect(sm.clip_mask(values), 0b0001)
+    values, _ = sm.chain_values(sts, 0, 1, sm.Settings.reset(), store)
+    expect(sm.clip_mask(values), 0)
+
+
+@test
+def clip_status_bits():
+    model = sm.SmapModel()
+    for row in range(4):
+        load_matrix(model.store, 0, row, row_clip_matrix(row))
+    model.apply()
+    quiet = direct_tone([(2047, 0), (0, 0), (0, 0), (0, 0)], tone=16 * 4)
+    load_matrix(model.store, 0, 4, diagonal((16384, 0)))
+    output = model.send_packet([[quiet]])
+    expect((output.clips, model.reg_read(sm.STATUS)), ([0], 0x000))
+
+    output = model.send_packet([[direct_tone([(0, -2048), (0, 0), (0, 0), (0, 0)], tone=16 * 2)]])
+    expect(output[0].data[2], (0, -2048))
+    expect((output.clips, model.reg_read(sm.STATUS)), ([0b0100], sm.STATUS_CLIPPED2))
+    model.send_packet([[direct_tone([(2047, 0), (0, 0), (0, 0), (0, 0)], tone=16 * 3)]])
+    expect(model.reg_read(sm.STATUS), sm.STATUS_CLIPPED2 | sm.STATUS_CLIPPED3)
+
+    # only a clear or a core reset removes them
+    model.apply()
+    model.cfg_reset()
+    expect(model.reg_read(sm.STATUS), 0x1800)
+    model.apply(clear_sticky=True)
+    expect(model.reg_read(sm.STATUS), 0x000)
+    model.send_packet([[direct_tone([(-2048, 0), (0, 0), (0, 0), (0, 0)], tone=0)]])
+    expect(model.reg_read(sm.STATUS), sm.STATUS_CLIPPED0)
+    model.core_reset()
+    expect(model.reg_read(sm.STATUS), 0x004)
+
+
+@test
+def clip_in_stbc_symbols():
+    model = sm.SmapModel()
+    load_matrix(model.store, 0, 1, row_clip_matrix(1))
+    model.reg_write(sm.MODE, sm.MODE_STBC)
+    model.apply()
+    even = sm.Tone([(0, 100), (9, 9), (9, 9), (9, 9)], tone=16)
+    odd = sm.Tone([(0, 2047), (9, 9), (9, 9), (9, 9)], tone=16)
+    output = model.send_packet(sm.mark_packet([[even], [odd]]))
+    expect(output.clips, [0, 0b0010])
+    expect(model.reg_read(sm.STATUS), sm.STATUS_CLIPPED1)
+
+    # the packet's own events, without the model
+    output = sm.process_packet(sm.mark_packet([[odd], [even]]), model.active, model.store)
+    expect((output.clips, output.clipped()), ([0b0010, 0], 0b0010))
+    fresh = sm.SmapModel()
+    fresh.record(output)
+    expect(fresh.reg_read(sm.STATUS), 0x004 | sm.STATUS_CLIPPED1)
+
+
 # STBC
 @test
 def alamouti_review_r2_case():

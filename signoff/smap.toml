@@ -40,8 +40,8 @@ reason = "each reset enters only the first stage of smap_reset_sync in its own c
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_settings.u_request_sync.async_in[0]_reg", "u_regs.u_ack_sync.async_in[0]_reg", "active_set_reg", "core_reset_reg", "core_status[*]_reg", "late_symbol_sticky_reg", "ru_error_sticky_reg", "stbc_overflow_sticky_reg"]
-reason = "the apply request, its acknowledge and the core status bits are levels held for many cycles of the receiving clock, each through a two-flop smap_sync"
+from = ["u_settings.u_request_sync.async_in[0]_reg", "u_regs.u_ack_sync.async_in[0]_reg", "active_set_reg", "core_reset_reg", "core_status[*]_reg", "late_symbol_sticky_reg", "ru_error_sticky_reg", "stbc_overflow_sticky_reg", "clipped_sticky[*]_reg"]
+reason = "the apply request, its acknowledge and the core status bits, the clip bits among them, are levels held for many cycles of the receiving clock, each through a two-flop smap_sync"
 
 [[crossing]]
 scheme = "qualified"
@@ -49,9 +49,26 @@ from = ["transfer_shift[*]_reg", "transfer_mode[*]_reg", "transfer_ru_map[*]_reg
 reason = "the transfer register changes only when a request starts, and the core copies it into the armed settings only while the synchronized request is high"
 
 # HAND-OFF VIEWS
-# From version 1.2 the views in views/ are those of the clip-status ECO layout, so smap_clip compares them with its
-# rebuilt ones, and this configuration has no [[rebuilt]] entry. The views of this layout are still rebuilt by make
-# handoff, and checks/run_all.sh judges them.
+# The views committed in views/ (make views) must equal the ones rebuilt from this layout.
+[[rebuilt]]
+committed = "views/smap.lef"
+built = "$build/handoff/smap.lef"
+
+[[rebuilt]]
+committed = "views/smap_ss.lib"
+built = "$build/handoff/smap_ss.lib"
+
+[[rebuilt]]
+committed = "views/smap_ff.lib"
+built = "$build/handoff/smap_ff.lib"
+
+[[rebuilt]]
+committed = "views/smap_func.sdc"
+built = "$build/handoff/smap_func.sdc"
+
+[[rebuilt]]
+committed = "views/smap_shift.sdc"
+built = "$build/handoff/smap_shift.sdc"
 
 # POWER
 # The sustained direct-mode run gives the activity, over its traffic window only. The specification's targets are
@@ -155,4 +172,26 @@ fails = "bench"
 
 [[fault]]
 patch = "tests/faults/gap_cfg_reset_load.patch"
+fails = "bench"
+
+# The clip status: the first three bring back the failing cases E1, E4 and E5 of the design review of the clip
+# status, and the other two the bench's cases at the exact limits and after a clear.
+[[fault]]
+patch = "tests/faults/e1_rows_from_rotator.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/e4_set_without_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/e5_clear_wins.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/gap_clip_at_limit.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/gap_clip_without_tone.patch"
 fails = "bench"

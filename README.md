@@ -19,6 +19,12 @@ clip-status change added (below, new cells in red, drawn by `flow/scripts/clip_p
 
 ## Versions
 
+**Main, after 1.2.** The clip status is now part of the RTL itself (`rtl/`, `model/`, `tb/`, `tests/`), its five
+planted faults are in `tests/faults/` and `signoff/smap.toml`, and the ECO's patches, configuration
+(`smap_clip`) and scripts have left main. `make signoff` on main builds and signs off a new layout of this RTL,
+which is not yet a release: the 1.2 text below describes the release, which is rebuilt from a checkout of f4fe23b
+with that commit's own `make signoff`.
+
 **Version 1.2** is signed off at commit f4fe23b:
 
     SIGNOFF PASS smap: 30 passed; not applicable: frozen, antenna, rebuilt, levels
@@ -111,7 +117,6 @@ build/smap_clip --start build/smap build/smap_clip`. All at `LANES` = 5. No row 
 | `doc/interface.rst` | Ports, registers, timing at the ports, arithmetic and resets, enough to verify from |
 | `doc/design_review.rst` | Review findings R1 to R15 and, for version 1.2, E1 to E5, their fixes and the test or run that covers each |
 | `doc/integration.rst` | Notes for chip integration: views, constraints, reset order, clocks |
-| `eco/clip_status/` | The patches of version 1.2 to a copy of the RTL, model, bench and cases |
 | `runs/` | The table of runs and a record of each run that decided something |
 
 ## Building
@@ -127,11 +132,8 @@ OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout with its Python module (`$
 | `make cts route final` | Clock tree, global and detailed routing, fill, final database (`6_final`), DEF, netlist and GDS |
 | `make eco` | The scripted ECO round on `6_final`: repair on the routed database, a detailed route of the changed nets only with every other net held as fixed wiring, a check of each pass, and the release layout `7_eco` (database, DEF, netlist, SPEF, GDS) |
 | `make handoff` | LEF, Liberty at SS and FF (one session a corner), SPEF, SDC per mode, netlist and GDS of `7_eco` in `build/smap/handoff/` |
-| `make clip-eco` | Version 1.2: the patched copy in `build/smap_clip/`, its synthesis, the logical patch, and the ECO on 1.1's `7_eco` (database, DEF, netlist, SPEF, GDS) |
-| `make clip-handoff` | The hand-off views of the ECO layout in `build/smap_clip/handoff/` |
-| `make clip-net-diff` | The ECO layout's wires against 1.1's, net by net, each changed net under the ECO list that routed it |
-| `make views` | Copies the LEF, both Liberty files and both SDC files of the ECO layout's hand-off into `views/`, which is committed |
-| `make signoff` | Everything above but `views` and `clip-net-diff`, then `signoff run` on `signoff/smap.toml` (1.1) and `signoff/smap_clip.toml` (1.2) with `$(SIGNOFF_FLAGS)`, and the project's own checks on both layouts; fails unless all four exit with 0. `--release` and `--record` go in separate runs |
+| `make views` | Copies the LEF, both Liberty files and both SDC files of the hand-off into `views/`, which is committed |
+| `make signoff` | Everything above but `views`, then `signoff run signoff/smap.toml $(SIGNOFF_FLAGS)` and the project's own checks; fails unless both exit with 0. `--release` and `--record` go in separate runs |
 | `make ci` | The test command (below) |
 
 Version 1.2, and 1.1 with it, is rebuilt and signed off from a clean checkout of its commit with
@@ -155,10 +157,8 @@ four-state X check and the reset synchronizer check of the RTL, the flow through
 unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply, and ends with
 the floorplan check), `signoff run signoff/smap.toml --only lock,design,bench,mutants,coverage,placement,goals
 -D stage=global_place` on the legalized global placement, so that the goals judge both the bench's latency and the
-die area, and `signoff run --early` on the same database. For version 1.2 it also makes the patched copy
-(`make clip-sources`) and runs `signoff run signoff/smap_clip.toml --only lock,design,bench` on it. It closes with a
-line `N passed, M failed`. The faults checks (22 planted faults of 1.1, 5 of the change) are left to the whole
-sign-off run.
+die area, and `signoff run --early` on the same database. It closes with a line `N passed, M failed`. The faults
+check (27 planted faults) is left to the whole sign-off run.
 
 The project's own checks, for what `signoff` does not measure, are in `checks/` and run by `checks/run_all.sh`:
 the X check after reset, the reset synchronizer check, the scan flush through all 16 chains, per-stage setup slack
