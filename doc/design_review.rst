@@ -357,15 +357,16 @@ one for the fault that it was written to find.
      - ``test=regs_core_reset``, ``test=steer_reset``, ``test=apply_race``, ``test=steer_lock``, every run,
        ``test=core_reset``, ``test=cfg_reset``
 
-The faults of the version 1.2 change are planted by ``smap_clip``'s sign-off in the patched copy. Their patches are in
-``eco/clip_status/faults/``.
+The faults of the version 1.2 change were planted in the patched copy by the ECO's own sign-off configuration. Since
+the change was folded into the sources, its five patches are in ``tests/faults/`` and ``signoff/smap.toml`` plants
+them in the sources.
 
 .. list-table::
    :header-rows: 1
    :widths: 12 45 43
 
    * - Row
-     - Patch in ``eco/clip_status/faults/``
+     - Patch in ``tests/faults/``
      - Caught by
    * - E1
      - ``e1_rows_from_rotator``
@@ -384,3 +385,74 @@ The faults of the version 1.2 change are planted by ``smap_clip``'s sign-off in 
 Two gates of R10's patch, those of the active RU map and the active shifts, are caught only through the other gates
 of the same patch. Their reset values are never used, because ``tin_ready`` stays low until an apply and the first
 packet start reloads them, so no run fails on them alone.
+
+Version 1.3: SRAM access power
+------------------------------
+
+One reviewer with no part in the change read the requirements, the whole plan with its version 1.3 section, the
+RTL of the steering store, SRAM wrappers, clock gate, STBC buffer, pipeline, matrix and settings, the kit's SRAM model
+and Liberty view, the clock tree scripts and the locked bench's load check, and worked cases through the change by
+reading. The plan was fixed as each row states.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 10 44 40
+
+   * - Row
+     - Severity
+     - Finding and fix
+     - Test or run
+   * - P1
+     - serious
+     - A 45 mW power target could not be reached: the power check adds the specification's 5 mW and 7 mW to each
+       macro, 34 mW of 1.2's 51.07 mW in the macros. The target is at most 56 mW in total and at most 2 mW for the
+       macros' Liberty part (1.2: 17.07 mW), derived in the specification with the allowance.
+     - Sign-off power on the 1.3 layout, macro power by instance, against the specification's "Expected power".
+   * - P2
+     - serious
+     - With writes blocked only by reads that miss the tag, about 8 tone reads would fall inside the locked
+       ``steer_reset`` load and its check of at least 48 held cycles would fail on a correct design. Fix: a waiting
+       write still stands aside at every tone's ``E1``, read or not.
+     - The locked bench's ``test=steer_reset`` and ``test=steer_lock`` runs, unchanged, on the RTL and both netlists.
+   * - P3
+     - serious
+     - Behind gates at the register gates' level, the macro clock pins would lose their 19 ps lead on the registers
+       (205.7 against 224.8 ps at SS in 1.1), on which 1.1's tightest hold endpoint (+9.0 ps at FF, a steering macro
+       write-data pin) rests. Fix: the SRAM gates hang one tree level above the register gates, with the macro clock
+       buffer after them.
+     - Hold at every macro input at FF, and the macro pins' insertion against the registers, from sign-off's slack
+       and clocks checks and ``checks/clock_latency.tcl``.
+   * - P4
+     - serious
+     - A load word taken at or before the arm edge is written into the newly active set after the adopt, behind a
+       valid tag, so later tones of the group would use the old word. The interface's statement that a steering
+       write and a tone read always address different sets was false already in 1.2. Fix: every macro write into the
+       tag's set invalidates it; the interface is corrected.
+     - The arm-edge case in the further bench of the top, bit for bit with the model, and a planted fault without
+       the write term.
+   * - P5
+     - minor
+     - The IR drop figures fall with the macros' Liberty power.
+     - Sign-off ir, figures recorded again.
+   * - P6
+     - minor
+     - A fault that only wastes power (a valid bit stuck low, a compare stuck unequal) changes no output.
+     - A unit bench that counts macro accesses and gate enables per tone, catching planted faults of this kind
+       through the fault's own command.
+   * - P7
+     - minor
+     - A bench of the steering store alone cannot see a stale word: the set choice and the adopt are in the pipeline
+       and the held word in the matrix register.
+     - The skip rule's cases in the further bench of the top, against the model.
+   * - P8
+     - minor
+     - ``r3_set_swap_on_last.patch`` edits a line that the change rewrites.
+     - Rebased (with ``r8_symbol_adopt.patch``, whose context moved); sign-off faults, every patch applying.
+   * - P9
+     - minor
+     - The five faults of 1.2 would leave with the ECO's configuration.
+     - Moved to ``tests/faults/`` and ``signoff/smap.toml``; sign-off faults on ``smap``.
+
+Cases that passed the review: the STBC gates' enables come from flops only; read data is used only in the cycle after
+a read; direct mode makes no STBC access; both reset edges and the first cycle after each reset; scan mode holds every
+gate open; gate-level simulation of a gated macro; hold on the gate enables.

@@ -348,8 +348,9 @@ Four ``fakeram_256x128`` macros (16.72 by 84.00 um) form the store, one for each
 (1 bit) and the group (7 bits, ``tone[10:4]``). A word holds the four coefficients of one row for one 16-tone group,
 and each macro holds two sets of 128 groups.
 
-- All four macros are read together once per tone, with the address from cycle 0. Reads have priority and never
-  stall.
+- All four macros are read together for a tone, with the address from cycle 0, unless the tone's group and set
+  are those of the last read (from version 1.3, section "Version 1.3: SRAM access power"). Reads have priority and
+  never stall.
 - Load words enter a skid buffer three words deep (incoming, spare and write registers), so that ``sld_ready`` can
   come from a flop and still take a word in every cycle that the macros can write one. A word is written into its
   row's macro in a cycle without a tone read. At four lanes that leaves three cycles in four, and at six lanes two in
@@ -452,7 +453,7 @@ Clock gates
 ~~~~~~~~~~~
 
 ``smap_clock_gate`` wrappers gate every register group with an enable: the matrix register, the lanes while idle, the
-RU map, the staging registers and the output stage.
+RU map, the staging registers and the output stage. From version 1.3 each SRAM macro has a gate of its own as well.
 
 Modes
 -----
@@ -906,3 +907,119 @@ The bounds in ``signoff/smap_clip.toml`` follow from the patched RTL's synthesis
   nets for each of the 11 scan flops: the member's old scan input, the scan enable and the new link), at most 3
   neighbour nets for each of at most 125 added cells (nets with M1 or M2 shapes within a track of a new cell; the
   1.1 ECO round had 2.1 a cell), and 12 for the check passes.
+
+Version 1.3: SRAM access power
+------------------------------
+
+In the 1.2 release run, 51.07 of the 70.83 mW at SS over the workload window is in the six macros. Of that, 34 mW is
+the fixed allowance of the Targets (5 mW per ``fakeram_256x128`` and 7 mW per ``fakeram7_2048x39``), which the power
+and IR drop figures add to each instance on top of its Liberty power, and which no design change moves. The rest,
+17.07 mW, is the macros' Liberty power, and almost all of it is clock pin energy: the typical-only views charge
+1.345 pJ on each clock transition whether or not the macro is enabled, 2.69 mW per macro at 1 GHz, 16.14 mW for six
+macros clocked in every cycle. In direct mode the STBC macros are idle, and the steering macros are read once for
+every tone, although the word that they return changes only once per 16-tone group. Version 1.3 removes those
+clocks and accesses. It changes the RTL, so it is a new synthesis and layout on the 1.1 floorplan (outline, pins,
+macro placement and power grid unchanged). The function is that of 1.2: no port, register, status bit, output
+value, latency (10 cycles in every mode), throughput or load port behaviour changes.
+
+SRAM clock gates
+~~~~~~~~~~~~~~~~
+
+Each ``smap_sram_*`` wrapper clocks its macro through a ``smap_clock_gate`` of its own, whose enable is the macro's
+chip enable in that cycle and whose test input is ``scan_mode``, as at the register gates, so scan mode holds it
+open. A steering macro is enabled in a cycle with a tone read that misses the tag (below) or a write of its row; an
+STBC macro in a cycle with any of its reads or writes, which never happens in direct mode. A gated macro keeps its
+read data and an enabled one without a read does not, so the design uses a macro's read data only in the cycle
+after a read: the matrix register loads only then (below), and the STBC partner and read registers load only in the
+cycle after their own reads.
+
+Steering reads once per group
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The steering store keeps the address of its last macro read, set and group (8 bits), in a tag register with a valid
+bit.
+
+- A tone's read in its cycle 1 (edge ``E1``) accesses the four macros unless its address equals the tag while the
+  tag is valid. After an access the tag holds that address and is valid.
+- A tone that makes no access leaves the matrix register as it is: the register loads at ``E2`` only after an
+  access at ``E1``, so it still holds the word of the tag's address.
+- A packet-start tone, which adopts the armed settings at its ``E1``, always accesses the macros, so the adopt
+  invalidates the tag before that tone's compare.
+- The tag stops being valid on a core reset and at every macro write into the tag's set. The second term is needed
+  because the load port can write the active set for a short time after an apply (below), so an adopt alone does not
+  end every change of the words behind a valid tag.
+
+At full rate in direct mode this leaves one steering access per 16 tones and a packet start, and no STBC access.
+
+Write schedule
+~~~~~~~~~~~~~~
+
+The load port and its skid buffer behave exactly as in 1.2. A waiting write still stands aside at the ``E1`` of
+every tone, whether or not that tone accesses the macros, so that ``sld_ready`` and the load rate do not depend on
+the tag, and the tag compare stays out of the load port's control logic. In edges: a word taken at port edge ``P``
+into an empty skid buffer enters the write register at ``P + 1`` and is written into its row's macro at ``P + 2``,
+or at ``P + 3`` when ``P + 2`` is a tone's ``E1`` (tones are at least four cycles apart at ``LANES`` = 5, so a write waits at
+most one edge). A word taken at or before the edge that arms its set is still written into that set. When a packet
+start makes that set active before the word is written, the word lands in the active set: a tone of that packet
+whose ``E1`` comes before the write edge reads the old word, and every tone whose ``E1`` comes after it reads the
+new one, since the write invalidates the tag. This happens only for words taken within about three edges of the arm
+edge, and ``sld_ready`` falls at the arm edge, so a port can see which word was the last one taken.
+
+Clock tree and timing
+~~~~~~~~~~~~~~~~~~~~~
+
+Behind its gate a macro clock pin would lose the lead on the registers that 1.1 gave it (205.7 ps against the
+earliest register's 224.8 ps at SS), and 1.1's tightest hold endpoint at FF, +9.0 ps, is a steering macro
+write-data pin. So each SRAM gate hangs one tree level above the register gates, on the branch that serves the
+macros: its clock input joins the net that drives its leaf's buffer, and the macro clock buffer (``BUFx12``) follows
+the gate next to the macro's clock pin. The macro pins then arrive one buffer delay earlier than behind a leaf-level
+gate, and hold at the macro inputs keeps its margin. The clock latency check reports the macro pins' insertion
+against the earliest register.
+
+The gate's enable is timed against that earlier gate clock. For a steering macro the enable is the tone read
+(from the entry register's valid flop) and the 8-bit compare of the read address with the tag, or the write enable
+of its row, which comes from the write register's flops: about six gate levels from flops, against a budget of the
+1.0 ns period less the gate's setup, the uncertainty and the earlier clock (one buffer level, about 25 ps). The STBC
+enables come from flops alone.
+
+Expected power
+~~~~~~~~~~~~~~
+
+Derived before the RTL change from the macros' Liberty views (both types: 1.345 pJ on each clock transition,
+0.013 pJ on each transition of an input pin bit, 128.9 uW leakage) and the access rates of the workload run. Its
+traffic window (329.5 to 8,545.5 ns, 8,216 ns) carries one packet of four symbols of 512 tones in direct mode with
+every steering word loaded before it.
+
+.. list-table:: Expected power at SS over the workload window
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Part
+     - 1.2 (release run)
+     - 1.3, expected
+   * - Allowance, six macros
+     - 34.00 mW
+     - 34.00 mW (unchanged)
+   * - Macro clock pins
+     - 16.14 mW (six macros, every cycle)
+     - 0.17 mW: 128 reads (32 groups in each of four symbols, each symbol starting on a new group) of four macros,
+       2.69 pJ each, over 8,216 ns; no STBC access and no write in the window
+   * - Macro leakage
+     - 0.77 mW
+     - 0.77 mW
+   * - Macro input pins
+     - 0.16 mW
+     - at most 0.16 mW: the address still follows the tone group and the chip enables toggle less
+   * - Macros' Liberty part
+     - 17.07 mW
+     - about 1.1 mW (target at most 2 mW)
+   * - Logic and clock tree
+     - 19.76 mW
+     - about 19.6 mW: the matrix register's 512 flops clocked once a group instead of once a tone (about 0.2 mW),
+       six gates and a 10-flop tag added
+   * - Total
+     - 70.83 mW
+     - about 54.7 mW (target at most 56 mW)
+
+The IR drop check takes each macro's Liberty power plus the allowance, so its figures fall with this change: a
+steering macro from about 7.8 to 5.2 mW and an STBC macro from about 9.8 to 7.1 mW.
