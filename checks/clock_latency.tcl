@@ -168,6 +168,21 @@ foreach pin $macros {
   }
 }
 puts "SRAM clock pins ([llength $macros]): [join $sram {, }] ps"
+
+# From version 1.3 each macro clock passes through a gate of its own. The lead is the earliest clk register's arrival
+# less the latest SRAM clock pin's, which the hold margin at the macro inputs rests on.
+set sram_clk {}
+foreach pin $macros {
+  if {[get_name [lindex [get_property $pin clocks] 0]] eq "clk"} {
+    lappend sram_clk [arrival $pin]
+  }
+}
+if {[llength $sram_clk] > 0} {
+  set register_low [tcl::mathfunc::min {*}[lmap pin [dict get $registers clk] {arrival $pin min}]]
+  set sram_high [tcl::mathfunc::max {*}$sram_clk]
+  puts "clk: SRAM clock pins [format %.1f [tcl::mathfunc::min {*}$sram_clk]] to [format %.1f $sram_high] ps,\
+    lead on the earliest register [format %.1f [expr {$register_low - $sram_high}]] ps"
+}
 if {[info exists listing]} {
   close $listing
 }

@@ -9,7 +9,6 @@ export CTS_CLUSTER_SIZE = 20
 export CTS_CLUSTER_DIAMETER = 40
 export CTS_SINK_DISTANCE = 45
 export CTS_REPEATER = BUFx4_ASAP7_75t_L
-export CTS_MACRO_DRIVER = BUFx24_ASAP7_75t_L
 export CTS_MACRO_BUFFER = BUFx12_ASAP7_75t_L
 export PORT_REGISTER_LATE = 25
 # Leaves more than the window ahead of a clock's latest tenth get one delay buffer for each step of the gap, at

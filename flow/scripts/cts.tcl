@@ -12,16 +12,20 @@ set dbu [$block getDbUnitsPerMicron]
 # built and timed with M5's resistance.
 set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
 
-# MACRO CLOCK PINS
-# The tree builder gives the SRAM clock pins a branch of their own that arrives ahead of the registers. We keep that,
-# because an early macro clock is hold margin at the macro inputs (the fakeram needs 50 ps) and setup margin on the
-# read path, and the macro inputs have setup to spare. Hanging the pins on register leaves instead put up to 146 um
-# of wire on one leaf's parent net and broke the clock slew limit there.
-
 # GATED NETS
 # Each clock gate sits at the centre of its own compact group of registers and drives it directly, so the trees stop
-# at the gates.
+# at the gates. Each SRAM macro has a gate of its own next to its clock pin, which the tree stops at too.
+proc sram_gate {inst} {
+  foreach iterm [[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set gated 0
+set sram_gates {}
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} {
     continue
@@ -33,12 +37,15 @@ foreach inst [$block getInsts] {
       set registers_only 0
     }
   }
-  if {$registers_only} {
+  if {[sram_gate $inst]} {
+    lappend sram_gates $inst
+  }
+  if {$registers_only || [sram_gate $inst]} {
     cts::set_skip_clock_nets $net
     incr gated
   }
 }
-puts "cts: $gated gated nets left to their clock gates"
+puts "cts: $gated gated nets left to their clock gates, [llength $sram_gates] of them SRAM gates"
 
 # CLOCK TREES
 # One tree for each clock, down to the registers and the clock gates. The tree builder counts clock gates with the
@@ -127,24 +134,29 @@ foreach net [$block getNets] {
 }
 puts "cts: $repeaters clock repeaters for sinks over $::env(CTS_SINK_DISTANCE) um from their driver"
 
-# MACRO CLOCK DRIVERS
-# The SRAM clock pins sit at the macros' far end and load the leaf more than a register does. BUFx12 leaves shared
-# by two macros reached them at 60.2 ps of slew at TT, so the buffers that drive a macro clock pin are upsized.
-set upsized 0
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  foreach iterm [[[$inst findITerm clk] getNet] getITerms] {
-    set driver [$iterm getInst]
-    if {[$iterm isOutputSignal] && [string match BUF* [[$driver getMaster] getName]] &&
-        [[$driver getMaster] getName] ne $::env(CTS_MACRO_DRIVER)} {
-      $driver swapMaster [[ord::get_db] findMaster $::env(CTS_MACRO_DRIVER)]
-      incr upsized
+# SRAM GATES
+# Behind a gate at the register gates' level a macro clock pin would arrive after the registers, and the macro inputs
+# rest on an early macro clock for their hold margin (the fakeram needs 50 ps). Each SRAM gate therefore moves up one
+# tree level, onto the net that feeds its leaf buffer.
+set raised_gates 0
+foreach inst $sram_gates {
+  set clock_pin [$inst findITerm CLK]
+  set leaf ""
+  foreach iterm [[$clock_pin getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set leaf [$iterm getInst]
     }
   }
+  if {$leaf eq "" || ![string match BUF* [[$leaf getMaster] getName]]} {
+    puts "cts: [$inst getName] has no leaf buffer above it and stays"
+    continue
+  }
+  set parent [[$leaf findITerm A] getNet]
+  $clock_pin disconnect
+  $clock_pin connect $parent
+  incr raised_gates
 }
-puts "cts: $upsized macro clock drivers upsized to $::env(CTS_MACRO_DRIVER)"
+puts "cts: $raised_gates of [llength $sram_gates] SRAM gates moved up one tree level"
 
 global_connect
 detailed_placement

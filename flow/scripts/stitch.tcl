@@ -11,11 +11,29 @@ set db [ord::get_db]
 # a clone of the gate at its centre, sized for its load, which drives the group without a tree of its own.
 set cloned 0
 set clones 0
+set sram_gates 0
 foreach gate [$block getInsts] {
   if {![string match ICG* [[$gate getMaster] getName]]} {
     continue
   }
   set gated [[$gate findITerm GCLK] getNet]
+
+  # A gate of an SRAM macro goes next to the macro's clock pin.
+  set macro_pin ""
+  foreach iterm [$gated getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+      set macro_pin $iterm
+    }
+  }
+  if {$macro_pin ne ""} {
+    lassign [$macro_pin getAvgXY] - x y
+    $gate swapMaster [$db findMaster [lindex $::env(GATE_SIZES) 1]]
+    $gate setLocation [expr {$x - [[$gate getMaster] getWidth] / 2}] $y
+    $gate setPlacementStatus PLACED
+    incr sram_gates
+    continue
+  }
+
   set members {}
   set flops_only 1
   foreach iterm [$gated getITerms] {
@@ -69,7 +87,7 @@ foreach gate [$block getInsts] {
   incr cloned
 }
 global_connect
-puts "stitch: $cloned clock gates placed at their registers, $clones clones added"
+puts "stitch: $cloned clock gates placed at their registers, $clones clones added, $sram_gates SRAM gates at their macros"
 
 # CHAINS BY CLOCK GATE AND LOCATION
 stitch_chains $build/reports/scan_chains.txt
