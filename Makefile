@@ -130,9 +130,11 @@ ci:
 	  else failed=$$((failed + 1)); echo "FAIL $$name"; tail -30 $(CI_DIR)/$$name.log; fi; }; \
 	step model python3 model/test_smap_model.py; \
 	step csd_table sh -c 'python3 model/gen_csd_table.py && git diff --exit-code rtl/smap_csd_table.v'; \
-	step vectors sh -c 'python3 tests/gen_cases.py && git diff --exit-code tests/cases'; \
+	step vectors sh -c 'python3 tests/gen_cases.py && python3 tests/gen_tag_cases.py && git diff --exit-code tests/cases tests/tag_cases.svh'; \
 	step xprop checks/xprop.sh $(CI_DIR)/xprop; \
 	step reset_sync checks/reset_sync.sh; \
+	step sram_access checks/sram_access.sh $(CI_DIR)/sram_access; \
+	step tag_bench tests/run_tag_bench.sh $(CI_DIR)/tag_bench; \
 	step flow $(MAKE) --no-print-directory ci-flow THREADS=$(THREADS); \
 	step signoff_function signoff run signoff/smap.toml --only lock,design,bench,mutants,coverage,placement,goals \
 	  -D stage=global_place --out $(CI_DIR)/function; \

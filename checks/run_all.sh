@@ -118,6 +118,14 @@ judge xprop $? "$logs/xprop.log"
 checks/reset_sync.sh --sources "$sources" build/checks/reset_sync/$name > "$logs/reset_sync.log" 2>&1
 judge reset_sync $? "$logs/reset_sync.log"
 
+# SRAM ACCESSES
+checks/sram_access.sh build/checks/sram_access/$name > "$logs/sram_access.log" 2>&1
+judge sram_access $? "$logs/sram_access.log"
+
+# STEERING TAG BENCH
+tests/run_tag_bench.sh build/checks/tag_bench/$name > "$logs/tag_bench.log" 2>&1
+judge tag_bench $? "$logs/tag_bench.log"
+
 # SCAN FLUSH
 if [ ! -f "$build/$release.v" ]; then
     cannot_run scan_flush "no final netlist $build/$release.v"

@@ -962,8 +962,9 @@ or at ``P + 3`` when ``P + 2`` is a tone's ``E1`` (tones are at least four cycle
 most one edge). A word taken at or before the edge that arms its set is still written into that set. When a packet
 start makes that set active before the word is written, the word lands in the active set: a tone of that packet
 whose ``E1`` comes before the write edge reads the old word, and every tone whose ``E1`` comes after it reads the
-new one, since the write invalidates the tag. This happens only for words taken within about three edges of the arm
-edge, and ``sld_ready`` falls at the arm edge, so a port can see which word was the last one taken.
+new one, since the write invalidates the tag. From an empty skid buffer this needs the word taken at the arm edge
+itself and a packet start whose strobe comes at the edge that takes its first tone, so that its read falls just
+before the write. ``sld_ready`` falls at the arm edge, so a port can see which word was the last one taken.
 
 Clock tree and timing
 ~~~~~~~~~~~~~~~~~~~~~

@@ -70,6 +70,15 @@ built = "$build/handoff/smap_func.sdc"
 committed = "views/smap_shift.sdc"
 built = "$build/handoff/smap_shift.sdc"
 
+# STEERING TAG BENCH
+# The skip rule's cases, each output tone against the model. The locked bench takes no new runs.
+[[extra_bench]]
+top = "smap_tag_tb"
+files = ["tb/smap_tag_tb.sv"]
+inc = ["tests"]
+plusargs = ["+case=group_once", "+case=next_group", "+case=new_set", "+case=arm_edge", "+case=two_applies", "+case=core_reset", "+case=stbc"]
+timescale = "1ns/1ps"
+
 # POWER
 # The sustained direct-mode run gives the activity, over its traffic window only. The specification's targets are
 # at SS, so the drop is judged there, where the supply is lowest.
@@ -195,3 +204,30 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/gap_clip_without_tone.patch"
 fails = "bench"
+
+# Version 1.3: a stale steering word, caught at the outputs by the tag bench, and faults that only waste power,
+# which change no output and are caught by the count of macro accesses.
+[[fault]]
+patch = "tests/faults/p4_tag_without_write_clear.patch"
+command = "tests/run_tag_bench.sh"
+says = "failed: arm_edge"
+
+[[fault]]
+patch = "tests/faults/p7_hit_loads_matrix.patch"
+command = "tests/run_tag_bench.sh"
+says = "failed: group_once two_applies"
+
+[[fault]]
+patch = "tests/faults/p6_tag_never_valid.patch"
+command = "checks/sram_access.sh"
+says = "runs differ from the expected accesses"
+
+[[fault]]
+patch = "tests/faults/p6_compare_unequal.patch"
+command = "checks/sram_access.sh"
+says = "runs differ from the expected accesses"
+
+[[fault]]
+patch = "tests/faults/p6_stbc_gate_open.patch"
+command = "checks/sram_access.sh"
+says = "runs differ from the expected accesses"
