@@ -16,7 +16,7 @@ set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
 # Each clock gate sits at the centre of its own compact group of registers and drives it directly, so the trees stop
 # at the gates. Each SRAM macro has a gate of its own next to its clock pin, which the tree stops at too.
 proc sram_gate {inst} {
-  foreach iterm [[$inst findITerm GCLK] getNet] getITerms] {
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
     if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
       return 1
     }
