@@ -81,12 +81,24 @@ foreach net [$block getNets] {
     continue
   }
   lassign [$driver getAvgXY] - driver_x driver_y
+  set reach 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] - x y
+      set reach [expr {max($reach, abs($x - $driver_x) + abs($y - $driver_y))}]
+    }
+  }
+
+  # A branch over twice the distance slows the edge at every sink of the net: three registers 37 um from their
+  # driver, on a net with a 100 um branch, got 85 ps of clock slew at TT. On such a net the sinks over half the
+  # distance get repeaters too.
+  set net_limit [expr {$reach > 2 * $limit ? $limit / 2 : $limit}]
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal] || [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
       continue
     }
     lassign [$iterm getAvgXY] - x y
-    if {abs($x - $driver_x) + abs($y - $driver_y) > $limit} {
+    if {abs($x - $driver_x) + abs($y - $driver_y) > $net_limit} {
       lappend far $iterm
     }
   }
