@@ -456,3 +456,32 @@ reading. The plan was fixed as each row states.
 Cases that passed the review: the STBC gates' enables come from flops only; read data is used only in the cycle after
 a read; direct mode makes no STBC access; both reset edges and the first cycle after each reset; scan mode holds every
 gate open; gate-level simulation of a gated macro; hold on the gate enables.
+
+The faults of version 1.3 are planted by ``signoff/smap.toml`` like the others. The tag bench and the access count are
+run through each fault's own command, since the first is an extra bench of the top and the second is the project's
+own check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 45 43
+
+   * - Row
+     - Patch in ``tests/faults/``
+     - Caught by
+   * - P4
+     - ``p4_tag_without_write_clear`` (a macro write into the tag's set leaves the tag valid)
+     - ``tests/run_tag_bench.sh``, case ``arm_edge``: tone 81 uses the old row 2 word
+   * - P7
+     - ``p7_hit_loads_matrix`` (the matrix register loads after every tone read)
+     - ``tests/run_tag_bench.sh``, cases ``group_once`` and ``two_applies``: a write between a group's read and its
+       later tones changes the macro output that the register then takes
+   * - P6
+     - ``p6_tag_never_valid``, ``p6_compare_unequal`` (every tone reads the macros), ``p6_stbc_gate_open`` (an STBC gate
+       enabled in every cycle), ``p6_adopt_without_read`` (a packet start that equals the tag makes no access)
+     - ``checks/sram_access.sh``; the locked bench passes with each of them
+
+Two parts of the tag are not seen at the outputs alone. Without the adopt's forced read, or with the set bit left
+out of the compare, the tag bench still passes 7 of 7, because each covers for the other; with both removed the
+cases ``new_set``, ``two_applies`` and ``stbc`` fail. The access count catches the first of the two alone
+(``p6_adopt_without_read``, in ``test=errors``), since a packet start must read the macros. The core reset's clear is covered by the adopt after a reset, so no fault of it
+alone is planted.

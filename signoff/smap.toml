@@ -231,3 +231,8 @@ says = "runs differ from the expected accesses"
 patch = "tests/faults/p6_stbc_gate_open.patch"
 command = "checks/sram_access.sh"
 says = "runs differ from the expected accesses"
+
+[[fault]]
+patch = "tests/faults/p6_adopt_without_read.patch"
+command = "checks/sram_access.sh"
+says = "runs differ from the expected accesses"
