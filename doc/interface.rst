@@ -621,8 +621,8 @@ not taken, while tones, steering words and the core's settings go on. `Resets`_ 
      - ``test=core_reset``, ``test=regs_core_reset``
    * - ``rst_n`` alone and steering words
      - Words in flight at the reset belong to no load: the last is taken at edge 3, ``sld_ready`` is low from
-       edge 3, and the load set's complete bit is cleared. A word taken at edge 2 or 3 can still be written into the
-       load set at edge 4, which a later load overwrites. After the release the first word is taken at edge 5, or at
+       edge 3, and the load set's complete bit is cleared. A word taken at edge 1 or 2 can still be written into the
+       load set at edge 3 or 4, which a later load overwrites. After the release the first word is taken at edge 5, or at
        edge 6 when an apply is armed at edge 4. Words are dropped until one with ``sld_first``.
      - ``test=core_reset``
    * - ``rst_n`` alone and the IFFT outputs
