@@ -34,9 +34,9 @@ five files to the Interface document and to the targets of the specification.
        register nearest the mean clock arrival as its reference pin, so these files serve timing of the netlist with
        its SPEF, not of the Liberty model.
 
-The figures in the rest of this section come from the release views in ``views/`` of version 1.1. The release run
-of ``runs/13_release_1_1.rst`` (a fresh clone of ``814bf63``, ``make signoff`` with an empty build) built them from its
-``7_eco``, and ``make views`` in the same build copied them into ``views/``. Sign-off's rebuilt check found the
+The figures in the rest of this section come from the views of the 1.3 layout in ``views/``. The release run of
+``runs/16_layout_1_3.rst`` (a fresh clone, ``make signoff`` with an empty build) built them from its ``7_eco``; they
+are byte-equal to the ones that ``make views`` copied from the main build. Sign-off's rebuilt check found the
 committed files equal to the rebuilt ones (5 of 5), and ``checks/views.py`` passed the rebuilt files (69 passed, 0
 failed). The tables below are written by ``doc/integration_tables.py`` from that run's ``checks/views.py`` log.
 
@@ -58,18 +58,18 @@ derates.
      - FF min
      - FF max
    * - ``clk``
-     - 205.7
-     - 317.8
-     - 130.5
-     - 201.4
+     - 194.2
+     - 283.8
+     - 123.1
+     - 180.0
    * - ``cfg_clk``
-     - 136.3
-     - 187.3
-     - 80.7
-     - 118.9
+     - 142.1
+     - 189.9
+     - 83.9
+     - 110.3
 
-On the falling edge the ranges are 221.1 to 357.2 ps (``clk``) and 145.6 to 196.6 ps (``cfg_clk``) at SS, and
-136.3 to 210.4 ps and 83.3 to 126.1 ps at FF.
+On the falling edge the ranges are 208.5 to 311.6 ps (``clk``) and 151.4 to 199.6 ps (``cfg_clk``) at SS, and
+129.6 to 190.3 ps and 85.9 to 113.7 ps at FF.
 
 The port budgets count from the mean clock arrival at our registers, not from our clock pin. The chip's clock tree
 must therefore reach our clock pin earlier than the chip's own registers, by a balance ``R`` measured from our clock
@@ -86,20 +86,20 @@ meets its budget for any ``R`` in the windows below.
      - Within the insertion delay
    * - ``clk``
      - SS
-     - 183.4 (``tin_data[48]`` hold) to 391.4 (``sld_valid`` setup)
-     - 205.7 to 317.8
+     - 171.1 (``tin_valid`` hold) to 361.6 (``sld_valid`` setup)
+     - 194.2 to 283.8
    * - ``clk``
      - FF
-     - 123.1 (``tin_data[48]`` hold) to 409.2 (``tout_strobe`` setup)
-     - 130.5 to 201.4
+     - 119.2 (``tin_valid`` hold) to 382.5 (``sld_valid`` setup)
+     - 123.1 to 180.0
    * - ``cfg_clk``
      - SS
-     - 95.0 (``reg_wdata[11]`` hold) to 1993.2 (``reg_addr[0]`` setup)
-     - 136.3 to 187.3
+     - 94.7 (``reg_wdata[31]`` hold) to 1948.5 (``reg_addr[1]`` setup)
+     - 142.1 to 189.9
    * - ``cfg_clk``
      - FF
-     - 66.1 (``reg_wdata[11]`` hold) to 2450.0 (``reg_addr[0]`` setup)
-     - 80.7 to 118.9
+     - 68.7 (``reg_wdata[31]`` hold) to 2435.0 (``reg_addr[1]`` setup)
+     - 83.9 to 110.3
 
 The table below gives the worst arc of each port group. Inputs show setup and hold, and outputs show clock-to-output
 at the 4 fF port load of the specification. The window columns give the range of ``R`` over which the group meets its
@@ -119,121 +119,120 @@ budget.
    * - ``tin_`` inputs (118)
      - ``clk``
      - 450
-     - setup -23.3, hold 175.4
-     - 183.4 to 543.3
-     - setup -34.0, hold 115.1
-     - 123.1 to 554.0
+     - setup 0.4, hold 163.1
+     - 171.1 to 519.6
+     - setup -17.6, hold 111.2
+     - 119.2 to 537.6
    * - ``tin_ready``
      - ``clk``
      - 450
-     - 470.2
-     - from -49.8
-     - 276.2
-     - from -243.8
+     - 575.6
+     - from 55.6
+     - 334.1
+     - from -185.9
    * - ``tout_`` outputs (118)
      - ``clk``
      - 650
-     - 472.4
-     - from 152.4
-     - 261.7
-     - from -58.3
+     - 469.2
+     - from 149.2
+     - 274.4
+     - from -45.6
    * - ``tout_strobe``
      - ``clk``
      - 650
-     - setup -123.0, hold 155.2
-     - 163.2 to 443.0
-     - setup -89.2, hold 108.8
-     - 116.8 to 409.2
+     - setup -92.6, hold 125.3
+     - 133.3 to 412.6
+     - setup -71.3, hold 91.2
+     - 99.2 to 391.3
    * - ``sld_`` inputs (140)
      - ``clk``
      - 550
-     - setup 28.6, hold 161.2
-     - 169.2 to 391.4
-     - setup 8.6, hold 111.4
-     - 119.4 to 411.4
+     - setup 58.4, hold 132.8
+     - 140.8 to 361.6
+     - setup 37.5, hold 101.2
+     - 109.2 to 382.5
    * - ``sld_ready``
      - ``clk``
      - 550
-     - 482.4
-     - from 62.4
-     - 285.5
-     - from -134.5
+     - 500.3
+     - from 80.3
+     - 293.1
+     - from -126.9
    * - ``reg_`` inputs (42)
      - ``cfg_clk``
      - 2000
-     - setup 976.8, hold 87.0
-     - 95.0 to 1993.2
-     - setup 520.0, hold 58.1
-     - 66.1 to 2450.0
+     - setup 1021.5, hold 86.7
+     - 94.7 to 1948.5
+     - setup 535.0, hold 60.7
+     - 68.7 to 2435.0
    * - ``reg_`` outputs (33)
      - ``cfg_clk``
      - 2000
-     - 351.9
-     - from -2618.1
-     - 194.5
-     - from -2775.5
+     - 356.2
+     - from -2613.8
+     - 197.1
+     - from -2772.9
    * - ``rst_n``
      - ``clk``
      - 400
-     - setup -97.2, hold 126.7
-     - 134.7 to 667.2
-     - setup -73.0, hold 91.9
-     - 99.9 to 643.0
+     - setup -76.4, hold 107.6
+     - 115.6 to 646.4
+     - setup -64.4, hold 82.8
+     - 90.8 to 634.4
    * - ``cfg_rst_n``
      - ``cfg_clk``
      - 2000
-     - setup -42.6, hold 68.4
-     - 76.4 to 3012.6
-     - setup -34.4, hold 51.2
-     - 59.2 to 3004.4
+     - setup -38.5, hold 65.5
+     - 73.5 to 3008.5
+     - setup -33.4, hold 51.3
+     - 59.3 to 3003.4
    * - ``scan_in`` 0 to 10
      - ``clk``
      - 400
-     - setup -70.4, hold 164.1
-     - 172.1 to 640.4
-     - setup -62.2, hold 108.6
-     - 116.6 to 632.2
+     - setup -75.9, hold 143.0
+     - 151.0 to 645.9
+     - setup -59.4, hold 98.4
+     - 106.4 to 629.4
    * - ``scan_out`` 0 to 10
      - ``clk``
      - 400
-     - 533.7
-     - from -36.3
-     - 320.8
-     - from -249.2
+     - 452.1
+     - from -117.9
+     - 265.3
+     - from -304.7
    * - ``scan_in`` 11 to 15
      - ``cfg_clk``
      - 2000
-     - setup -31.0, hold 84.2
-     - 92.2 to 3001.0
-     - setup -24.8, hold 55.1
-     - 63.1 to 2994.8
+     - setup -21.5, hold 82.9
+     - 90.9 to 2991.5
+     - setup -19.5, hold 55.5
+     - 63.5 to 2989.5
    * - ``scan_out`` 11 to 15
      - ``cfg_clk``
      - 2000
-     - 332.6
-     - from -2637.4
-     - 189.8
-     - from -2780.2
+     - 303.5
+     - from -2666.5
+     - 167.8
+     - from -2802.2
 
 The scan figures are those of the functional view, in which ``scan_en`` and ``scan_mode`` are held at 0.
 
 No port path starts or ends at an SRAM, so none of the figures above rests on the typical-only SRAM views. The
 internal paths through the SRAMs do, and the block's own timing figures for them are estimates.
 
-The block's own margins are thin for setup and modest for hold. At sign-off of the 1.2 release layout, setup at SS
-is +2.6 ps (the multiply-add of ``u_pipe.lane[1]``) and hold at FF +7.7 ps (``clipped_sticky[0]_reg/SI``, a scan
-link of the clip-status change; in 1.1, +9.0 ps at ``u_steer.gen_row[0].u_ram.u_ram/wd_in[55]``, an SRAM
-write-data pin). The ECO rounds repair hold to 9 ps in their own view, so that sign-off keeps at least +5 ps at
-FF. A chip-level timing run that reads the block flat, with its netlist and SPEF, may find hold inside the block a few
-ps worse than the block alone did, from the chip's clock at our pin and its own parasitics at the boundary; those
-5 ps are the block's allowance for it. Such a run must still time the block's internal hold paths, not only the
-Liberty model.
+The block's own margins are thin for setup and modest for hold. At sign-off of the 1.3 layout, setup at SS is
++15.6 ps (the multiply stage of ``u_pipe.lane[1]``; 1.2: +2.6 ps) and hold at FF +8.5 ps, at an SRAM write-data pin
+(``u_steer.gen_row[0].u_ram.u_ram/wd_in[14]``; 1.2: +7.7 ps at a scan link). The ECO round repairs hold to 9 ps in
+its own view, so that sign-off keeps at least +5 ps at FF. A chip-level timing run that reads the block flat, with
+its netlist and SPEF, may find hold inside the block a few ps worse than the block alone did, from the chip's clock
+at our pin and its own parasitics at the boundary; those 5 ps are the block's allowance for it. Such a run must
+still time the block's internal hold paths, not only the Liberty model.
 
-What version 1.2 changes
+What version 1.2 changed
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-From version 1.2 ``views/`` holds the views of the clip-status ECO layout (``build/smap_clip/handoff/``, written by
-``make clip-handoff`` with the same scripts as 1.1's), and ``smap_clip``'s rebuilt check holds them to it.
+In version 1.2 ``views/`` held the views of the clip-status ECO layout (``build/smap_clip/handoff/``, written by
+``make clip-handoff`` with the same scripts as 1.1's), and ``smap_clip``'s rebuilt check held them to it (configuration and scripts at f4fe23b).
 
 - No port, pin shape, pin order or outline changes: ``smap.lef`` is byte-equal to 1.1's, and ``smap_clip``'s
   frozen check holds ports, placement, pins, pin order and outline to 1.1's ``7_eco``.
@@ -248,6 +247,30 @@ From version 1.2 ``views/`` holds the views of the clip-status ECO layout (``bui
   for ``cfg_clk``; the budgets themselves are unchanged. The per-library-cell derate lines are now written sorted.
 - Timing inside the block: hold at FF is +7.7 ps (1.1: +9.0 ps), at a scan link of the change; the 5 ps allowance for a flat
   chip-level run holds with 2.7 ps to spare. The release run's figures are in the README.
+
+What version 1.3 changes
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Version 1.3 is a new synthesis and layout of the RTL with the clip status folded in, on 1.1's outline, pins, macro
+placement and power grid. ``views/`` holds the views of its layout, built by ``make handoff`` and copied by ``make
+views``; ``smap``'s rebuilt check holds them to the layout.
+
+- No port, pin shape, pin order or outline changes: ``smap.lef`` is byte-equal to 1.1's and 1.2's. ``STATUS`` and
+  every other register, output value, latency and rate are those of 1.2.
+- Liberty: every pin's arcs moved, since every cell was placed and routed again (``smap_ss.lib`` against 1.2's: all
+  490 pins; the largest moves are 143 ps on the clock-to-output of ``scan_out[1]``, 527.5 to 384.9 ps, 109 ps on the
+  setup of ``reg_addr[1]`` and 105 ps on the clock-to-output of ``tin_ready``, 464.3 to 569.4 ps). The clock
+  insertion delay at the registers fell (``clk`` at SS: largest 283.8 ps against 317.8 ps). The top's port budgets
+  and its balance ``R`` must be read again from these views; the tables above are those of the 1.3 views.
+- SDC: the budgets are unchanged; each port delay's reference pin is again the register nearest the new tree's mean
+  arrival, so the pin names in the SDC changed.
+- Power: each SRAM macro is clocked through a gate of its own, and the steering macros are read once per 16-tone
+  group. Over the workload window the block takes 53.9 mW at SS (1.2: 70.8 mW), of which 34.9 mW is in the six
+  macros (34.0 mW of it the specification's allowance), and the static drop is 1.68% on each rail (1.2: 2.26% and
+  2.51%). A chip-level power or drop analysis that assigned each macro a fixed power should lower the steering
+  macros' Liberty part to about 0.17 mW each and the STBC macros' to their leakage in direct mode.
+- Scan: each SRAM gate is held open by ``scan_mode`` like the register gates, so scan and memory tests see the
+  macros clocked in every cycle.
 
 Clocks and resets
 -----------------
@@ -322,10 +345,11 @@ The block's supplies are the M9 straps, which are its pins. M8 and M9 carry only
 M1 to M7. The static drop limit of 3% per rail is the block's own, and the chip's bump and package drop comes on top
 of it. The drop was analysed with 5 mW in each 256x128 macro and 7 mW in each 2048x39 macro.
 
-On the release layout ``7_eco`` (``runs/13_release_1_1.rst``) sign-off gave 70.8 mW at SS over the workload's
-traffic window (51.1 mW of it in the SRAMs, 3.0 mW in the clock tree, 1.5 mW leakage) and a static drop of 2.26%
-(14.2 mV) on VDD and 2.51% (15.8 mV) on VSS, both at the same SRAM, ``u_steer.gen_row[3].u_ram``. Both are estimates,
-because the SRAM power is the specification's figure.
+On the 1.3 layout ``7_eco`` (``runs/16_layout_1_3.rst``) sign-off gave 53.9 mW at SS over the workload's traffic
+window (34.9 mW of it in the SRAMs: the 34.0 mW allowance and 0.95 mW from their Liberty views; 2.6 mW in the clock
+tree, 1.5 mW leakage) and a static drop of 1.68% (10.6 mV) on VDD, at a leaf clock buffer, and 1.68% (10.6 mV) on VSS,
+at the SRAM ``u_steer.gen_row[3].u_ram``. Both are estimates, because the SRAM power is the specification's figure
+plus the views' own. In 1.1 and 1.2 the figures were 70.8 mW, 2.26% and 2.51%.
 
 SRAM views
 ----------

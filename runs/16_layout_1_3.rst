@@ -64,6 +64,147 @@ counts register and macro clock pins only, so the sign-off clocks and electrical
 Route
 -----
 
-A first route run (02:14) reached global routing with no overflow (setup -38.1 ps at global route, +6.9 ps after
-its repair, hold +12.0 ps) and was ended in detailed routing when the machine stopped. The build cache went with
-it, so the run below rebuilt every stage from synthesis.
+A first route run reached global routing with no overflow (setup -38.1 ps at global route, +6.9 ps after its
+repair, hold +12.0 ps) and was ended in detailed routing when the machine stopped. The build cache went with it, so
+the run below rebuilt every stage from synthesis.
+
+Whole run on the main build, ``cb8df6b``
+----------------------------------------
+
+``make handoff THREADS=8`` from an empty build, with nothing else on the machine. Every stage line up to the tree
+equals the ones above. From the stage log::
+
+  global_route: setup WNS -38.1 ps, TNS -337.2 ps, hold WNS 8.2 ps
+  global_repair: setup WNS 6.9 ps, TNS 0.0 ps, hold WNS 12.0 ps
+  route: 0 routing violations, 0 antenna violations
+  route: setup WNS 15.6 ps, TNS 0.0 ps, hold WNS 0.3 ps
+  final: setup WNS 15.6 ps, TNS 0.0 ps, hold WNS 0.3 ps
+  eco: 15.6 ps setup, 2.5 ps hold; 0 setup and 25 hold endpoints below 9 ps, 0 slew or capacitance misses
+  eco: 19 cells added, 19 cells new, swapped or moved, 40 nets to route again
+  eco_route: pass 1, 67 nets routed with 0 violations, 18 boxes to check, in 138 s
+  eco_check: pass 1, 18 tiles, 177 markers, 1 between a routed and a held net, 2 nets to route again
+  eco_route: pass 2, 2 nets routed with 0 violations, 3 boxes to check, in 45 s
+  eco_check: pass 2, 3 tiles, 54 markers, 0 between a routed and a held net, 0 nets to route again
+  eco: setup WNS 15.6 ps, TNS 0.0 ps, hold WNS 8.5 ps
+
+The route and final stages read hold in one session with both corners, which reads FF hold worse than sign-off
+(the README's open items); the ECO round times each corner with its own SPEF. Stage times
+(``build/smap/logs/*.time``): synthesis 95 s, global placement 188 s, tree 186 s, route 1,882 s, final 174 s, ECO
+round 476 s, views 136 s; 3,275 s from synthesis to the hand-off views. The route took half of 1.2's release run's
+(3,812 s); the first detailed-route iteration left 4,690 violations, and five iterations cleared them.
+
+``make views`` then copied the views (``436fb73``): ``smap.lef`` is byte-equal to 1.2's, and the Liberty and SDC
+files changed throughout (every pin's arcs moved, see ``doc/integration.rst``).
+
+On ``6_final`` with its SPEF, before the ECO round, ``flow/scripts/macro_hold.tcl`` at FF gave a worst hold of
++6.6 ps at the SRAM macro inputs (``u_steer.gen_row[0]`` ``wd_in[53]``; STBC macros +9.3 and +7.4 ps; no input
+below 5 ps), and ``checks/clock_latency.tcl`` at SS gave::
+
+  clk: 4976 register clock pins, 211.0 to 283.8 ps, spread 72.9 ps, 1st percentile 233.1 ps, 99th percentile 278.9 ps
+  clk: SRAM clock pins 200.9 to 217.4 ps, lead on the earliest register -6.5 ps
+
+The latest SRAM clock pin arrives 6.5 ps after the earliest register and 15.7 ps before the first percentile of the
+registers. In 1.1's release layout the pins led the earliest register by 19 ps; hold at the macro inputs now rests
+on the hold repair of the tree stage and the ECO round (both with the 8 ps macro margin) rather than on that lead.
+
+Power and drop on the main build's ``7_eco``: ``signoff run signoff/smap.toml --only power,ir -j 4`` (``SIGNOFF
+PARTIAL``, 2 passed)::
+
+  PASS  power        4 of 4 items passed
+  PASS  ir           2 of 2 items passed
+  power_mw=53.885, macro_power_mw=34.945, clock_power_mw=2.554, leakage_power_mw=1.537
+  drop/VDD 1.6751 % (10.6 mV at clkbuf_leaf_15_clk), drop/VSS 1.6813 % (10.6 mV at u_steer.gen_row[3].u_ram.u_ram)
+
+From ``power/instances.tsv``, each steering macro takes 41.98 uW of internal (clock pin) power, 0.6 to 1.2 uW of
+input pin switching and 128.9 uW of leakage (0.1715 to 0.1721 mW), and each STBC macro its leakage alone
+(0.1289 mW): 0.945 mW for the six, on top of the 34.0 mW allowance. 41.98 uW over the 8,216 ns window is 345 pJ, 128.2
+clock cycles of 2.69 pJ; ``checks/sram_access.sh`` counts 127 accesses of each steering macro in the window (41.58
+uW). The 0.4 uW between the two was not traced.
+
+First release run, ``436fb73``: ``record`` fails on the moved figures
+--------------------------------------------------------------------
+
+A fresh clone of ``436fb73`` in ``/work``, beside the locked limits, with ``build/`` an empty link to a new folder
+under /var/cache, ran ``make signoff THREADS=8 SIGNOFF_FLAGS="-j 12 --release"`` from 03:36 to 04:56 (4,510 s).
+Only the ``--only power,ir`` run above (before its route stage) and short reports shared the machine. Every stage
+line equals the main build's, and the views it built equal the committed ones. Its sign-off::
+
+  SIGNOFF FAIL smap (not signed off): 30 passed; failed: record; not applicable: frozen, antenna, levels
+  FAIL  record       17 of 20 items passed
+        fail excepted_endpoints: 3788, recorded as 3756 (within 0.02)
+        fail power_mw: 53.885, recorded as 70.806 (within 1.42)
+        fail wire_length_um: 3.8102e+05, recorded as 3.9355e+05 (within 7.87e+03)
+
+The record held 1.1's figures of ``smap``, and a new layout moves them, power on purpose. Every other check passed
+(``lock`` 3 of 3, ``rebuilt`` 5 of 5, ``faults`` 33 of 33), and the own checks passed 10 of 10. A ``--record`` run
+must therefore come before the release run, not after it as planned.
+
+``signoff run signoff/smap.toml --record -j 12 --out ...`` on the same build then gave ``SIGNOFF PASS smap: 30
+passed; not applicable: frozen, antenna, levels, record`` and wrote 18 figures of ``smap`` into
+``runs/signoff.csv`` (power 53.8847 mW, setup +15.646 ps, hold +8.538 ps, cell area 7,667.72 um2, wire length
+381,022 um, 49,238 synthesized cells, 30,298 timed endpoints, 3,788 excepted). The rows of ``smap_clip``, whose
+configuration left main with the fold, were taken out of the file; they stand at ``f4fe23b``.
+
+Figures of the release build (sign-off ``report.json`` and the own checks' logs)::
+
+  setup  func SS +15.646, TT +148.964, FF +194.654 ps; shift SS +588.096, TT +714.975, FF +785.990 ps
+  hold   SS +20.340, TT +16.266, FF +8.538 ps in both modes (FF: u_steer.gen_row[0].u_ram.write_data[14]_reg/QN
+         to u_steer.gen_row[0].u_ram.u_ram/wd_in[14])
+  clocks slew at TT 46.05 ps over 6,888 register clock pins; port registers within 29.8 ps of their mean at SS
+  electrical worst slew 310 ps of 320 at FF (_49310_/A1)
+  power 53.885 mW, macros 34.945 mW, clock tree 2.554 mW, leakage 1.537 mW; drop VDD 1.6751 %, VSS 1.6813 %
+  stage_slack multiply 15.6, add 16.2, rotate 68.5, round 51.2 ps
+  clock_latency clk registers 211.0 to 283.8 ps (spread 72.8 ps); SRAM clock pins 200.9 to 217.4 ps,
+         lead on the earliest register -6.5 ps
+  vt_mix SLVT 3.8 % of the logic cells; scan_flush 16 chains, longest 452 flops; views 69 passed
+  sram_access 12 runs, 15,832 tones; tag_bench 7 of 7
+
+``flow/scripts/macro_hold.tcl`` at FF on this ``7_eco`` agrees with sign-off: worst hold at the SRAM inputs +8.5 ps
+(``gen_row[0]`` ``wd_in[14]``; the other steering macros +9.1 to +12.2 ps, the STBC macros +9.3 and +9.2 ps; none
+below 5 ps). ``flow/scripts/hold_buffers.tcl`` on the main build's identical ``7_eco``: 2,662 hold buffers, 33 of
+them to SRAM inputs (1.1: 2,684 and 57).
+
+Power against the specification's derivation
+--------------------------------------------
+
+.. list-table:: Power at SS over the workload window (mW)
+   :header-rows: 1
+
+   * - Part
+     - 1.2 (release run)
+     - 1.3 expected
+     - 1.3 (this run)
+   * - Total
+     - 70.83
+     - about 54.7
+     - 53.88
+   * - Allowance, six macros
+     - 34.00
+     - 34.00
+     - 34.00
+   * - Macro clock pins
+     - 16.14
+     - 0.17
+     - 0.168 (4 x 41.98 uW; STBC 0)
+   * - Macro leakage
+     - 0.77
+     - 0.77
+     - 0.773
+   * - Macro input pins
+     - 0.16
+     - at most 0.16
+     - 0.004
+   * - Macros' Liberty part
+     - 17.07
+     - about 1.1
+     - 0.945
+   * - Logic and clock tree
+     - 19.76
+     - about 19.6
+     - 18.94 (clock tree 2.55; 1.2: 3.04)
+
+The macro clock pins and leakage came out as derived. The input pins took 4 uW against a bound of 0.16 mW (1.2's
+figure, kept as an upper bound); why they take so much less than in 1.2 was not traced. Logic and tree took 0.7 mW less
+than derived, 0.5 mW of it in the clock tree, whose insertion delay is lower on this layout (registers 211.0 to
+283.8 ps against 224.9 to 317.9 ps) and whose six macro clock buffers now switch only in the cycles with an access; the split of the 0.7 mW between these
+was not measured.

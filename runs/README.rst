@@ -508,3 +508,33 @@ macros. The record column names the file in this folder that tells the story of 
      -
      - stage lines equal to the release run's up to the tree
      - ``15_release_1_2.rst``
+   * - 1.3 tree attempts on the main build (first tree stopped on a script error; clock slew 82.6 and 85.3 ps at TT; a repeater guard reverted; SRAM gates two or three levels up rejected)
+     - 5
+     - 5_cts
+     - +3.6
+     - 0
+     - +11.8
+     -
+     -
+     - 314 balancing buffers, port registers within 23.1 ps, clock slew 45.3 ps at TT in the kept tree
+     - ``16_layout_1_3.rst``
+   * - 1.3 first route, main build
+     - 5
+     - detailed route, ended when the machine stopped
+     - +6.9 (global route, after repair)
+     - 0
+     - +12.0
+     - 0
+     -
+     -
+     - ``16_layout_1_3.rst``
+   * - 1.3 whole run on the main build, ``cb8df6b``, ``make handoff`` from an empty build; ``--only power,ir`` sign-off
+     - 5
+     - 7_eco, hand-off views (committed in ``436fb73``), power and ir (PASS, 2 of 2)
+     - +15.6
+     - 0
+     - +8.5 (ECO view)
+     - 0
+     - 0 (route stage)
+     - 2,662 hold buffers, 314 balancing buffers, 7,667.7 um2; 53.885 mW, drop 1.68% on each rail
+     - ``16_layout_1_3.rst``
