@@ -453,6 +453,14 @@ reading. The plan was fixed as each row states.
      - The five faults of 1.2 would leave with the ECO's configuration.
      - Moved to ``tests/faults/`` and ``signoff/smap.toml``; sign-off faults on ``smap``.
 
+Results on the 1.3 layout, from its release run (``runs/16_layout_1_3.rst``): P1, 53.88 mW in all and 0.95 mW
+in the macros' Liberty part, against about 54.7 and 1.1 mW derived; P2, ``test=steer_reset`` and ``test=steer_lock``
+pass on the RTL (bench 16 of 16) and on both netlists (gate-level 24 of 24); P3, hold at the SRAM inputs +8.5 ps at FF,
+with the SRAM clock pins at 200.9 to 217.4 ps against the earliest register's 211.0 ps at SS (the lead is gone at the
+latest pin, and the hold repair covers it); P4 and P7, the tag bench 7 of 7 and both faults caught; P5, drop 1.68% on
+each rail (1.2: 2.26% and 2.51%); P6, the four power-only faults caught by the access count; P8 and P9, sign-off's
+faults 33 of 33 on ``smap``, every patch applying.
+
 Cases that passed the review: the STBC gates' enables come from flops only; read data is used only in the cycle after
 a read; direct mode makes no STBC access; both reset edges and the first cycle after each reset; scan mode holds every
 gate open; gate-level simulation of a gated macro; hold on the gate enables.

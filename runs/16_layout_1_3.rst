@@ -208,3 +208,17 @@ figure, kept as an upper bound); why they take so much less than in 1.2 was not 
 than derived, 0.5 mW of it in the clock tree, whose insertion delay is lower on this layout (registers 211.0 to
 283.8 ps against 224.9 to 317.9 ps) and whose six macro clock buffers now switch only in the cycles with an access; the split of the 0.7 mW between these
 was not measured.
+
+Weaknesses found by reading the layout
+--------------------------------------
+
+- Clock gate clock pins. With an inspection script (not kept) at TT on the main build: on ``5_cts`` with the tree's
+  estimate, 330 of the 600 clock gates' ``CLK`` pins were over 60 ps, the SRAM gates at 73.3 to 108.2 ps; on
+  ``7_eco`` with an extraction, 316, the register gates up to 80.1 ps (median of those over, 68.4 ps) and the SRAM
+  gates at 62.1 to 97.7 ps. Sign-off's clocks check and the flow's own slew check count register clock pins only
+  (6,888, worst 46.05 ps); the electrical check holds these pins to Liberty's 320 ps. The SRAM gates sit on the
+  level-2 nets (``clknet_2_2_0_clk``, ``clknet_2_3_0_clk``), each with 11 sinks and 70 to 90 um from its driver to
+  the steering gates. 1.2's layout was not measured this way.
+- 20 buffers drive nothing (16 ``place*`` and 4 ``wire*``). In ``global_place.odb`` each drove a scan input; in
+  ``stitch.odb`` none has a load, since the stitching rewired the chains by location. The stitch step removes such
+  buffers only in front of the scan outputs.

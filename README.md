@@ -95,8 +95,7 @@ OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout with its Python module (`$
 
 | Command | What it does |
 |---|---|
-| `make place` | Synthesis, floorplan, power grid, scan flops, global placement, chain stitching, repair, detailed placement |
-| `make cts route final` | Clock tree (with the SRAM gates one level above the register gates), routing, fill, `6_final` with DEF, netlist and GDS |
+| `make place`, `make cts route final` | Synthesis to detailed placement; clock tree (SRAM gates one level above the register gates), routing, fill, `6_final` with DEF, netlist and GDS |
 | `make eco` | The scripted ECO round on `6_final`: repair on the routed database, a detailed route of the changed nets only with every other net held, a check of each pass; the release layout `7_eco` |
 | `make handoff`, `make views` | LEF, Liberty at SS and FF (one session a corner), SPEF, SDC per mode, netlist and GDS of `7_eco` in `build/smap/handoff/`; `views` copies LEF, Liberty and SDC into `views/` (committed) |
 | `make signoff` | Everything above but `views`, then `signoff run signoff/smap.toml $(SIGNOFF_FLAGS)` and the own checks; fails unless both exit with 0. `--release` and `--record` go in separate runs |
@@ -123,14 +122,10 @@ and the tag bench. `doc/checks.rst` gives each check's bad input and what it pri
 
 ## Documents
 
-| Document | Contents |
-|---|---|
-| `doc/specification.rst` | Data flow, cycle budget, widths, memories, clocking, floorplan, power grid, and the 1.3 SRAM access power plan with its expected power |
-| `doc/interface.rst` | Ports, registers, timing at the ports, arithmetic and resets, enough to verify from |
-| `doc/design_review.rst` | Review findings (R, C, E and P rows), their fixes and the test or run that covers each |
-| `doc/integration.rst` | Views, constraints, reset order, clocks, power, and what each version changes for integration |
-| `doc/checks.rst` | Each own check seen failing on a bad input |
-| `runs/` | The run table and a record of each run that decided something (1.3: `runs/16_layout_1_3.rst`) |
+`doc/specification.rst` (the block, and the 1.3 SRAM access power plan with its expected power), `doc/interface.rst`
+(ports, registers, resets, enough to verify from), `doc/design_review.rst` (review rows R, C, E and P with their tests
+and runs), `doc/integration.rst` (views, clocks, power, and what each version changes), `doc/checks.rst` (own checks
+seen failing), and `runs/` (the run table and a record of each deciding run; 1.3: `runs/16_layout_1_3.rst`).
 
 ## Open items
 
@@ -138,17 +133,18 @@ Nothing is pending: `tb/pending` is empty. Weaknesses known to us (details in `r
 
 - The SRAMs have only a typical Liberty view and no layout: timing through them, their power and the drop are
   estimates, and DRC and LVS take them as black boxes. DRC runs on a draw of 82 of 408 windows.
-- The SRAM gates hang on a tree net above the leaves, whose clock slew at their clock pins is 73 to 108 ps at TT on
-  the tree's estimate, over the 60 ps that the register clock pins meet. Neither `signoff`'s clocks check nor the
-  flow's own slew check counts a clock gate's pin; Liberty's 320 ps limit holds (sign-off, electrical).
+- Clock slew at the clock gates' own clock pins is not judged: sign-off's 60 ps at TT counts the 6,888 register
+  clock pins. On `7_eco` at TT (our own extraction), 316 of the 600 gates' pins are over 60 ps: register gates up to
+  80.1 ps, on leaf nets of up to 20 sinks over 40 um, and the SRAM gates 62 to 98 ps, on the tree net above the
+  leaves. Liberty's 320 ps limit holds there (sign-off, electrical). Whether 1.2 had the same was not measured.
 - The SRAM clock pins no longer lead every register (the latest is 6.5 ps behind the earliest); hold at their
   inputs (+8.5 ps at FF) rests on the hold repair with its 8 ps SRAM margin, not on the lead.
 - Power was not compared at placement, as planned: sign-off's power needs routed nets, and a vectorless OpenSTA
   report does not see a gated clock. 1.2 and 1.3 are compared on their routed layouts only. Of each steering macro's
   41.98 uW clock power, 0.4 uW more than the 127 accesses that the access count gives was not traced.
-- 20 buffers drive nothing: 16 from timing-driven global placement whose input nets now feed a scan input directly
-  (the chain stitching rewired the links that they drove) and 4 input wire buffers whose input nets now feed hold
-  buffers. They cost area and a little power only; a removal step belongs to the next layout.
+- 20 buffers drive nothing: global placement's timing repair put them on the first scan links, and the chain
+  stitching, which rewires the chains by location after it, left them without a load (seen in `global_place.odb`
+  and `stitch.odb`). They cost area and a little power; removing them at the stitch step is for the next layout.
 - Tag bench: the P4 arm-edge hazard needs a strobe at the edge that takes the packet's first tone, and was reached
   at 1 of 9 points of the phase sweep; the bench checks `STATUS` bits 2 and 4 to 8 only. Without the adopt's forced
   read, or with the set bit left out of the compare, the outputs stay right (each covers the other); the access count
