@@ -135,7 +135,8 @@ line equals the main build's, and the views it built equal the committed ones. I
         fail power_mw: 53.885, recorded as 70.806 (within 1.42)
         fail wire_length_um: 3.8102e+05, recorded as 3.9355e+05 (within 7.87e+03)
 
-The record held 1.1's figures of ``smap``, and a new layout moves them, power on purpose. Every other check passed
+The record held 1.1's figures of ``smap``, and a new layout moves them, power on purpose. The first lines of this
+record's section on the main build give its stage lines; they are the same here. Every other check passed
 (``lock`` 3 of 3, ``rebuilt`` 5 of 5, ``faults`` 33 of 33), and the own checks passed 10 of 10. A ``--record`` run
 must therefore come before the release run, not after it as planned.
 
@@ -163,6 +164,29 @@ Figures of the release build (sign-off ``report.json`` and the own checks' logs)
 (``gen_row[0]`` ``wd_in[14]``; the other steering macros +9.1 to +12.2 ps, the STBC macros +9.3 and +9.2 ps; none
 below 5 ps). ``flow/scripts/hold_buffers.tcl`` on the main build's identical ``7_eco``: 2,662 hold buffers, 33 of
 them to SRAM inputs (1.1: 2,684 and 57).
+
+Release run, ``6090d06``
+------------------------
+
+A fresh clone of ``6090d06`` (the recorded figures committed; no stage input changed since ``436fb73``) in
+``/work``, beside the locked limits, with ``build/`` an empty link to a new folder under /var/cache, ran ``make
+signoff THREADS=8 SIGNOFF_FLAGS="-j 12 --release"`` from 05:13 to 06:45 (5,382 s). Nothing else ran on the machine
+but short reports on the main build and, before its route stage, an inspection at TT (below). It ended::
+
+  SIGNOFF PASS smap: 31 passed; not applicable: frozen, antenna, levels
+  PASS  lock         3 of 3 items passed
+  PASS  rebuilt      5 of 5 items passed
+  PASS  faults       33 of 33 items passed
+  PASS  record       20 of 20 items passed
+  10 passed, 0 failed
+  smap signoff exit 0
+  smap checks exit 0
+  make exit 0 after 5382 s
+
+This is the verdict of version 1.3. Its ``7_eco.def`` is byte-equal to the first release run's, its hand-off views
+to ``views/``, and every sign-off figure equals the first run's but the RTL simulation time. Stage times: synthesis
+98 s, global placement 202 s, tree 199 s, route 2,273 s, final 182 s, ECO round 671 s, views 132 s. The ECO round
+made the same edits and passes as on the main build (19 cells added, 67 and 2 nets routed, hold +8.5 ps in its view).
 
 Power against the specification's derivation
 --------------------------------------------

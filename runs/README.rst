@@ -538,3 +538,23 @@ macros. The record column names the file in this folder that tells the story of 
      - 0 (route stage)
      - 2,662 hold buffers, 314 balancing buffers, 7,667.7 um2; 53.885 mW, drop 1.68% on each rail
      - ``16_layout_1_3.rst``
+   * - 1.3 first release run, fresh clone of ``436fb73`` beside the locked limits, ``make signoff`` with ``--release``
+     - 5
+     - 7_eco, hand-off views, whole sign-off (FAIL: only ``record``, on the moved figures; 30 passed), own checks 10 of 10; then ``--record`` on the same build (PASS, 30 passed)
+     - +15.6
+     - 0
+     - +8.5
+     - 0
+     - 0 (sign-off's drc, lvs and routing)
+     - 53.885 mW, macros' Liberty part 0.945 mW, drop 1.68% on each rail
+     - ``16_layout_1_3.rst``
+   * - 1.3 release run, fresh clone of ``6090d06`` beside the locked limits, ``make signoff`` with ``--release``
+     - 5
+     - 7_eco, hand-off views, whole sign-off (SIGNOFF PASS with --release, 31 passed), own checks 10 of 10
+     - +15.6
+     - 0
+     - +8.5
+     - 0
+     - 0 (sign-off's drc, lvs and routing)
+     - layout and figures equal to the first release run's; 2,662 hold buffers; every 1.3 target met
+     - ``16_layout_1_3.rst``

@@ -17,10 +17,13 @@ macros along the north edge, the tone pipeline in the centre and south.
 
 ## Versions
 
-**Version 1.3** (this RTL and layout) is not declared yet. Its first clean release run passed every check but
-`record`, whose figures were 1.1's (`runs/16_layout_1_3.rst`); `--record` on that build gave `SIGNOFF PASS smap: 30
-passed` and rewrote `runs/signoff.csv`, and a second clean release run is to give the verdict. The figures below are
-those of the first run, whose layout is the one in `views/`.
+**Version 1.3** is signed off at commit 6090d06:
+
+    SIGNOFF PASS smap: 31 passed; not applicable: frozen, antenna, levels
+
+with `--release`, the locked limits compared and nothing pending, and the own checks passed 10 of 10. That is one
+clean `make signoff THREADS=8 SIGNOFF_FLAGS="-j 12 --release"` of a fresh clone beside the locked limits with an
+empty `build/`, in 5,382 s (`runs/16_layout_1_3.rst`). It is rebuilt the same way from a checkout of that commit.
 
 **Version 1.2** is signed off at commit f4fe23b (`runs/15_release_1_2.rst`): 1.1's layout with the clip status added
 as an ECO. **Version 1.1** is signed off at commit 8f25342 (`runs/13_release_1_1.rst`) and **version 1.0** at commit
@@ -33,7 +36,7 @@ locked limits, with that commit's own
 
 ## Version 1.3 against 1.2
 
-From the release runs: 1.2's (`runs/15_release_1_2.rst`, the clip-status ECO on 1.1's layout) and 1.3's
+From the release runs of 1.2 (`runs/15_release_1_2.rst`, the clip-status ECO on 1.1's layout) and 1.3
 (`runs/16_layout_1_3.rst`). Power is `signoff`'s, at SS over the workload's traffic window (8,216 ns of direct-mode
 traffic); "expected" is the specification's derivation, made before the RTL change.
 
@@ -60,8 +63,9 @@ traffic); "expected" is the specification's derivation, made before the RTL chan
 
 ## Targets and results
 
-Every figure comes from the 1.3 release run (`runs/16_layout_1_3.rst`): "sign-off" is `signoff run
-signoff/smap.toml -j 12 --release` on `7_eco`, and "own checks" is `checks/run_all.sh build/smap`. No row misses.
+Every figure comes from the 1.3 release run (`runs/16_layout_1_3.rst`; the first clean run gave the same figures and
+layout): "sign-off" is `signoff run signoff/smap.toml -j 12 --release` on `7_eco`, and "own checks" is
+`checks/run_all.sh build/smap`. No row misses.
 
 | Target (specification) | Required | Measured | Run |
 |---|---|---|---|
