@@ -188,6 +188,16 @@ to ``views/``, and every sign-off figure equals the first run's but the RTL simu
 98 s, global placement 202 s, tree 199 s, route 2,273 s, final 182 s, ECO round 671 s, views 132 s. The ECO round
 made the same edits and passes as on the main build (19 cells added, 67 and 2 nets routed, hold +8.5 ps in its view).
 
+A separate ``signoff run signoff/smap.toml --record -j 12 --out ...`` on the release build afterwards gave
+``SIGNOFF PASS smap: 30 passed; not applicable: frozen, antenna, levels, record`` and left ``runs/signoff.csv`` as
+committed.
+
+CI on the declaring commit
+--------------------------
+
+``.ci/run`` in a fresh clone of ``2c92750``, the commit that declares 1.3, with an empty HOME and nothing else on the
+machine, gave ``10 passed, 0 failed`` and exited 0 after 763 s.
+
 Power against the specification's derivation
 --------------------------------------------
 

@@ -23,16 +23,13 @@ macros along the north edge, the tone pipeline in the centre and south.
 
 with `--release`, the locked limits compared and nothing pending, and the own checks passed 10 of 10. That is one
 clean `make signoff THREADS=8 SIGNOFF_FLAGS="-j 12 --release"` of a fresh clone beside the locked limits with an
-empty `build/`, in 5,382 s (`runs/16_layout_1_3.rst`). It is rebuilt the same way from a checkout of that commit.
+empty `build/`, in 5,382 s (`runs/16_layout_1_3.rst`); a separate `--record` run on that build left `runs/signoff.csv` as
+committed. It is rebuilt the same way from a checkout of that commit.
 
-**Version 1.2** is signed off at commit f4fe23b (`runs/15_release_1_2.rst`): 1.1's layout with the clip status added
-as an ECO. **Version 1.1** is signed off at commit 8f25342 (`runs/13_release_1_1.rst`) and **version 1.0** at commit
-cfb377b (`runs/10_release.rst`). Each is rebuilt and signed off from a clean checkout of its commit, beside the
-locked limits, with that commit's own
-
-    make signoff THREADS=8 SIGNOFF_FLAGS="-j 12 --release"
-
-(1.2 builds 1.1 and its ECO, about 3.5 hours; 1.1 about 2.5 hours; 1.0 about 5 hours).
+**Version 1.2** is signed off at commit f4fe23b (`runs/15_release_1_2.rst`; 1.1's layout with the clip status as an
+ECO), **1.1** at 8f25342 (`runs/13_release_1_1.rst`) and **1.0** at cfb377b (`runs/10_release.rst`). Each is rebuilt
+and signed off from a clean checkout of its commit, beside the locked limits, with that commit's own `make signoff
+THREADS=8 SIGNOFF_FLAGS="-j 12 --release"` (1.2, which builds 1.1 and its ECO: about 3.5 hours; 1.1: 2.5; 1.0: 5).
 
 ## Version 1.3 against 1.2
 
@@ -117,7 +114,8 @@ It runs the model's self-test, the generators' check of the CSD table and vector
 checks, the SRAM access count, the tag bench, the flow through global placement with its stops and the floorplan
 check, `signoff run signoff/smap.toml --only lock,design,bench,mutants,coverage,placement,goals -D
 stage=global_place`, and `signoff run --early` on that database, and ends with `N passed, M failed`. The 33 planted
-faults (`tests/faults/`) are left to the whole sign-off.
+faults (`tests/faults/`) are left to the whole sign-off. On the commit that declares 1.3, `.ci/run` in a fresh clone
+with an empty HOME gave `10 passed, 0 failed` in 763 s, alone on the machine.
 
 The own checks, for what `signoff` does not measure, are in `checks/` and run by `checks/run_all.sh`: X after reset,
 the reset synchronizer, the scan flush through all 16 chains, per-stage setup slack, the SLVT share, the clock
