@@ -122,7 +122,7 @@ clock cycles of 2.69 pJ; ``checks/sram_access.sh`` counts 127 accesses of each s
 uW). The 0.4 uW between the two was not traced.
 
 First release run, ``436fb73``: ``record`` fails on the moved figures
---------------------------------------------------------------------
+---------------------------------------------------------------------
 
 A fresh clone of ``436fb73`` in ``/work``, beside the locked limits, with ``build/`` an empty link to a new folder
 under /var/cache, ran ``make signoff THREADS=8 SIGNOFF_FLAGS="-j 12 --release"`` from 03:36 to 04:56 (4,510 s).
