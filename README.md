@@ -21,10 +21,9 @@ macros along the north edge, the tone pipeline in the centre and south.
 
     SIGNOFF PASS smap: 31 passed; not applicable: frozen, antenna, levels
 
-with `--release`, the locked limits compared and nothing pending, and the own checks passed 10 of 10. That is one
-clean `make signoff THREADS=8 SIGNOFF_FLAGS="-j 12 --release"` of a fresh clone beside the locked limits with an
-empty `build/`, in 5,382 s (`runs/16_layout_1_3.rst`); a separate `--record` run on that build left `runs/signoff.csv` as
-committed. It is rebuilt the same way from a checkout of that commit.
+with `--release`, the locked limits compared, nothing pending and the own checks 10 of 10, in one clean `make signoff
+THREADS=8 SIGNOFF_FLAGS="-j 12 --release"` of a fresh clone beside the locked limits with an empty `build/` (5,382 s,
+`runs/16_layout_1_3.rst`). A separate `--record` run on that build left `runs/signoff.csv` as committed.
 
 **Version 1.2** is signed off at commit f4fe23b (`runs/15_release_1_2.rst`; 1.1's layout with the clip status as an
 ECO), **1.1** at 8f25342 (`runs/13_release_1_1.rst`) and **1.0** at cfb377b (`runs/10_release.rst`). Each is rebuilt
@@ -106,28 +105,24 @@ pins the thread count, since runs repeat exactly at a fixed count.
 
 ## Testing
 
-The test command, which `.ci/run` runs, is
+The test command, which `.ci/run` runs, is `make ci`. It runs the model's self-test, the generators' check of the CSD
+table and vectors, the X and reset synchronizer checks, the SRAM access count, the tag bench, the flow through global
+placement with its stops and the floorplan check, `signoff run signoff/smap.toml --only
+lock,design,bench,mutants,coverage,placement,goals -D stage=global_place` and `signoff run --early` on that database,
+and ends with `N passed, M failed`. The 33 planted faults (`tests/faults/`) are left to the whole sign-off. On the
+commit that declares 1.3, `.ci/run` in a fresh clone with an empty HOME gave `10 passed, 0 failed` in 763 s.
 
-    make ci
-
-It runs the model's self-test, the generators' check of the CSD table and vectors, the X and reset synchronizer
-checks, the SRAM access count, the tag bench, the flow through global placement with its stops and the floorplan
-check, `signoff run signoff/smap.toml --only lock,design,bench,mutants,coverage,placement,goals -D
-stage=global_place`, and `signoff run --early` on that database, and ends with `N passed, M failed`. The 33 planted
-faults (`tests/faults/`) are left to the whole sign-off. On the commit that declares 1.3, `.ci/run` in a fresh clone
-with an empty HOME gave `10 passed, 0 failed` in 763 s, alone on the machine.
-
-The own checks, for what `signoff` does not measure, are in `checks/` and run by `checks/run_all.sh`: X after reset,
-the reset synchronizer, the scan flush through all 16 chains, per-stage setup slack, the SLVT share, the clock
-insertion delay at the registers with the SRAM pins' lead, the floorplan, the hand-off views, the SRAM access count
-and the tag bench. `doc/checks.rst` gives each check's bad input and what it printed when seen failing.
+The own checks, for what `signoff` does not measure, are run by `checks/run_all.sh`: X after reset, the reset
+synchronizer, the scan flush through all 16 chains, per-stage setup slack, the SLVT share, the clock insertion at the
+registers with the SRAM pins' lead, the floorplan, the hand-off views, the SRAM access count and the tag bench.
+`doc/checks.rst` gives each check's bad input and what it printed when seen failing.
 
 ## Documents
 
-`doc/specification.rst` (the block, and the 1.3 SRAM access power plan with its expected power), `doc/interface.rst`
-(ports, registers, resets, enough to verify from), `doc/design_review.rst` (review rows R, C, E and P with their tests
-and runs), `doc/integration.rst` (views, clocks, power, and what each version changes), `doc/checks.rst` (own checks
-seen failing), and `runs/` (the run table and a record of each deciding run; 1.3: `runs/16_layout_1_3.rst`).
+`doc/specification.rst` (the block and the 1.3 SRAM access power plan), `doc/interface.rst` (ports, registers and
+resets, enough to verify from), `doc/design_review.rst` (review rows with their tests and runs),
+`doc/integration.rst` (views, clocks, power, changes by version), `doc/checks.rst` (own checks seen failing), and
+`runs/` (the run table and a record of each deciding run).
 
 ## Open items
 
@@ -135,22 +130,20 @@ Nothing is pending: `tb/pending` is empty. Weaknesses known to us (details in `r
 
 - The SRAMs have only a typical Liberty view and no layout: timing through them, their power and the drop are
   estimates, and DRC and LVS take them as black boxes. DRC runs on a draw of 82 of 408 windows.
-- Clock slew at the clock gates' own clock pins is not judged: sign-off's 60 ps at TT counts the 6,888 register
-  clock pins. On `7_eco` at TT (our own extraction), 316 of the 600 gates' pins are over 60 ps: register gates up to
-  80.1 ps, on leaf nets of up to 20 sinks over 40 um, and the SRAM gates 62 to 98 ps, on the tree net above the
-  leaves. Liberty's 320 ps limit holds there (sign-off, electrical). Whether 1.2 had the same was not measured.
-- The SRAM clock pins no longer lead every register (the latest is 6.5 ps behind the earliest); hold at their
-  inputs (+8.5 ps at FF) rests on the hold repair with its 8 ps SRAM margin, not on the lead.
-- Power was not compared at placement, as planned: sign-off's power needs routed nets, and a vectorless OpenSTA
-  report does not see a gated clock. 1.2 and 1.3 are compared on their routed layouts only. Of each steering macro's
-  41.98 uW clock power, 0.4 uW more than the 127 accesses that the access count gives was not traced.
+- Sign-off's 60 ps clock slew at TT counts the 6,888 register clock pins, not the clock gates' own. On `7_eco` at TT
+  (our own extraction) 316 of the 600 gates' pins are over 60 ps: register gates up to 80.1 ps, on leaf nets of up to
+  20 sinks over 40 um, and the SRAM gates 62 to 98 ps on the tree net above the leaves. Liberty's 320 ps holds there.
+- The SRAM clock pins no longer lead every register (the latest is 6.5 ps behind the earliest). Hold at their inputs
+  (+8.5 ps at FF) rests on the hold repair with its 8 ps SRAM margin, not on the lead.
+- Power was not compared at placement as planned, since sign-off's power needs routed nets and a vectorless report
+  does not see a gated clock. Of each steering macro's 41.98 uW clock power, 0.4 uW over the 127 counted accesses
+  was not traced.
 - 20 buffers drive nothing: global placement's timing repair put them on the first scan links, and the chain
-  stitching, which rewires the chains by location after it, left them without a load (seen in `global_place.odb`
-  and `stitch.odb`). They cost area and a little power; removing them at the stitch step is for the next layout.
-- Tag bench: the P4 arm-edge hazard needs a strobe at the edge that takes the packet's first tone, and was reached
-  at 1 of 9 points of the phase sweep; the bench checks `STATUS` bits 2 and 4 to 8 only. Without the adopt's forced
-  read, or with the set bit left out of the compare, the outputs stay right (each covers the other); the access count
-  catches the first alone. The access count checks the cycles around a core reset and STBC traffic by counts only.
+  stitching by location left them without a load. Removing them at the stitch step is for the next layout.
+- Tag bench: the P4 arm-edge hazard was reached at 1 of 9 points of the phase sweep, and `STATUS` bits 2 and 4 to 8
+  only are checked. Without the adopt's forced read, or with the set bit left out of the compare, the outputs stay
+  right (each covers the other); the access count catches the first alone, and checks the cycles around a core
+  reset and STBC traffic by counts only.
 - The route and final stages read hold with both corners in one session, which reads FF hold worse than sign-off;
   the ECO round times each corner apart and agrees with sign-off.
 - The bench simulates only `LANES` = 5; the `clk` to `cfg_clk` phase sweep runs in zero-delay RTL. The carry-save
