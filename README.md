@@ -147,5 +147,4 @@ Nothing is pending: `tb/pending` is empty. Weaknesses known to us (details in `r
 - The route and final stages read hold with both corners in one session, which reads FF hold worse than sign-off;
   the ECO round times each corner apart and agrees with sign-off.
 - The bench simulates only `LANES` = 5; the `clk` to `cfg_clk` phase sweep runs in zero-delay RTL. The carry-save
-  code of `smap_lane` and `smap_adder` is written out twice. The locked limits give `cells = 100000` where the
-  specification plans about 50,000, so the size check is looser than the specification.
+  code of `smap_lane` and `smap_adder` is written out twice.
