@@ -298,7 +298,7 @@ Clocks and resets
 Latency
 -------
 
-The tone pipeline's latency is 10 cycles (``LANES`` = 5), from the edge that takes a tone at the input to the edge
+The tone pipeline's latency is 10 cycles (``LANES`` = 5), from the edge that begins the tone's cycle 0 to the edge
 that presents it at the output. ``tout_valid`` of a symbol's first tone rises 11 edges after the edge that samples
 ``tout_strobe`` high. Every bench run prints the latency it measured in each mode and mode change, and sign-off's
 goals hold the smallest and the largest at 10. In STBC mode only each symbol's first tone is measured, because the

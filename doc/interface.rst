@@ -129,6 +129,11 @@ input register in direct mode and the STBC read register in STBC mode. If ``tout
 ``S + L + 1``, where ``L`` is the block's latency in cycles, given in the specification. ``L`` is the same in every
 mode. The later tones of the symbol follow as they arrive, one every ``ceil(16 / LANES)`` cycles at most.
 
+In STBC mode the first tone of output symbol ``2m`` is in the read register at the sixth edge after the one that
+takes the first tone of input symbol ``2m+1``, if the previous output symbol has left the read register by then. The
+first tone of output symbol ``2m+1`` enters it at the eighth edge after the one that takes the last tone of input
+symbol ``2m+1``, or at the edge at which the last tone of output symbol ``2m`` leaves it, whichever is later.
+
 A strobe that finds no first tone waiting (the entry register is empty, or holds a tone that is not a symbol's
 first, or the previous symbol is still passing) is ignored for data and sets the sticky status bit ``LATE_SYMBOL``.
 The waiting symbol then waits for the next strobe.
@@ -179,9 +184,10 @@ set that is neither active nor armed. When the armed set differs from the active
 
 A load runs from a word with ``sld_first`` to a word with ``sld_last``. A word with both markers is a complete load
 of one word. Words are kept, which means written into the load set, only from a word with ``sld_first`` on. After
-``rst_n``, after the load set changes and after an apply with ``DISCARD_LOAD`` is armed, words without ``sld_first``
-are taken and dropped until one with ``sld_first`` is taken. ``sld_ready`` behaves as usual for dropped words, so
-the engine never waits for them. A word with ``sld_first`` in the middle of a load starts the load again.
+``rst_n``, after a packet start changes the active set and after an apply with ``DISCARD_LOAD`` is armed, words
+without ``sld_first`` are taken and dropped until one with ``sld_first`` is taken. ``sld_ready`` behaves as usual for
+dropped words, so the engine never waits for them. A word with ``sld_first`` in the middle of a load starts the load
+again.
 
 Taking the ``sld_last`` word of a load that began with ``sld_first``, with no reset or set change in between, sets
 the load set's bit ``SET0_COMPLETE`` or ``SET1_COMPLETE``. A complete load set is protected: ``sld_ready`` is low from
@@ -314,20 +320,22 @@ core and a packet start makes them active.
    * - 3
      - ``LATE_SYMBOL``
      - 0
-     - Sticky. A strobe found no symbol waiting.
+     - Sticky. A strobe found no symbol waiting. Set at the edge after the one that samples the strobe.
    * - 4
      - ``STBC_OVERFLOW``
      - 0
-     - Sticky. An input symbol in STBC mode had more than 1024 tones.
+     - Sticky. An input symbol in STBC mode had more than 1024 tones. Set at the second to the sixth edge after
+       the one that takes the symbol's 1025th tone.
    * - 5
      - ``RU_ERROR``
      - 0
-     - Sticky. A tone carried an RU index of 74 or more.
+     - Sticky. A tone carried an RU index of 74 or more. Set at the edge after the one at which that tone leaves
+       the entry register.
    * - 6
      - ``SET0_COMPLETE``
      - 0
-     - Set 0 holds a load that ran from ``sld_first`` to ``sld_last``. While set 0 is the load set, the load port
-       is closed. See `Steering load port`_ for what clears it.
+     - Set 0 holds a load that ran from ``sld_first`` to ``sld_last``, set at the edge that takes the ``sld_last``
+       word. While set 0 is the load set, the load port is closed. See `Steering load port`_ for what clears it.
    * - 7
      - ``SET1_COMPLETE``
      - 0
@@ -363,7 +371,8 @@ sticky bits at edge 4.
 Bits 0 and 1 are kept on the configuration side. An apply that starts at once and that nothing holds off (see
 `Requests that meet`_) is done at the sixth rising edge of ``cfg_clk`` after the one that takes its write. A read
 taken before that edge shows ``APPLY_BUSY`` high, and a read taken at it or later shows it low. An apply queued
-behind it starts at that edge.
+behind it starts at that edge. A read taken at the edge at which a queued apply starts still shows ``APPLY_QUEUED``
+high.
 
 Some core events change several bits. A read can see such a change half done in the ways below, and in no other.
 
@@ -412,8 +421,8 @@ reset), the armed settings (``clk``) and the active settings (``clk``).
    the staging values of that moment, as soon as the one in flight completes. Further applies while one is queued
    merge with it, and the merged apply carries ``CLEAR_STICKY`` and ``DISCARD_LOAD`` if any of them had it.
 3. The core copies the transfer register into the armed settings and acknowledges. The transfer register changes
-   only when a request starts, so the copy is never torn. While a packet start has been taken at the input but has
-   not yet left the entry register, the core holds off the copy until it has.
+   only when a request starts, so the copy is never torn. From the edge after the one that takes a packet start
+   until the edge after the one at which that tone leaves the entry register, the core holds off the copy.
 4. The input side adopts the armed ``MODE`` at the next ``tin_packet_start`` it takes. The pipeline adopts all armed
    settings (mode, set, shifts and RU map) when that tone leaves the entry register. That tone and the rest of the
    packet use them.
@@ -450,8 +459,8 @@ a symbol, stream ``i`` gives
 
 With one spatial stream (``TWO_STREAMS`` = 0) STS 2 and STS 3 are zero. The STS samples are 13 bits, because the
 negation of -2048 is +2048. A symbol longer than 1024 tones in STBC mode sets ``STBC_OVERFLOW``, and its tones past
-the 1024th are taken and dropped, so the output symbol ends on tone 1024, which carries the symbol-end marker. Each
-output tone carries the tone index, RU index and markers that its own input
+the 1024th are taken and dropped without setting ``RU_ERROR``, so the output symbol ends on tone 1024, which
+carries the symbol-end marker. Each output tone carries the tone index, RU index and markers that its own input
 symbol had.
 
 RU map
@@ -583,11 +592,13 @@ not taken, while tones, steering words and the core's settings go on. `Resets`_ 
      - ``test=apply_race``
    * - A second apply and one in flight
      - The second is queued, shown by ``APPLY_QUEUED``, and starts at the edge at which the first is done, with the
-       staging values of that edge.
+       staging values of that edge. An ``APPLY`` written at the edge at which the queued apply starts merges with
+       it.
      - ``test=apply_race``, ``test=regs_core_reset``
    * - An apply and a packet start
      - An apply armed at or before the edge that takes ``tin_packet_start`` applies to that packet. One that reaches
-       the core later is held until that tone has left the entry register, and applies to the next packet.
+       the core later is armed no earlier than the second edge after the one at which that tone leaves the entry
+       register, and applies to the next packet.
      - ``test=apply_race``, from three edges before to three after, in direct and STBC mode
    * - A steering word and an apply that arms the load set
      - A word taken at or before the arm edge is written into that set. ``sld_ready`` is then low until a packet
@@ -617,7 +628,8 @@ not taken, while tones, steering words and the core's settings go on. `Resets`_ 
      - Tones that have not left by edge 3 of the reset are lost with the pipeline, the last taken at edge 3, and
        ``tin_ready`` is low from edge 3. After the release it stays low until an apply is armed. An apply in flight
        during the reset is armed at edge 4 after the release, and the first tone is taken at edge 6. Otherwise
-       ``tin_ready`` rises at the second edge after the arm edge. Tones are then dropped until a packet start.
+       ``tin_ready`` rises at the first edge after the arm edge, and the first tone is taken at the second. Tones
+       are then dropped until a packet start.
      - ``test=core_reset``, ``test=regs_core_reset``
    * - ``rst_n`` alone and steering words
      - Words in flight at the reset belong to no load: the last is taken at edge 3, ``sld_ready`` is low from

@@ -155,9 +155,10 @@ Product ``p = 4r + c`` (row ``r``, column ``c``) is computed in phase ``p / LANE
 integer division. Phase ``j`` of a tone takes cycle ``3 + j``. At four lanes lane ``c`` always takes column ``c``, so
 the crossbar moves samples, not coefficients, and each matrix bit feeds one lane's select.
 
-Cycles are counted from the tone's cycle 0, which begins at the edge where the entry register presents the tone.
-Edge ``E(k)`` ends cycle ``k - 1``. Phase ``j`` runs from 0 to ``T - 1``, and row ``r`` ends in phase
-``d(r) = (4r + 3) / LANES``.
+Cycles are counted from the tone's cycle 0. It begins at the edge that takes the tone into the entry register (at
+the input in direct mode, into the read register in STBC mode), unless the tone waits there for its strobe or for the
+end of the previous tone's ``T``-cycle slot. Edge ``E(k)`` ends cycle ``k - 1``. Phase ``j`` runs from 0 to
+``T - 1``, and row ``r`` ends in phase ``d(r) = (4r + 3) / LANES``.
 
 .. list-table:: Stages of one tone
    :header-rows: 1
@@ -407,8 +408,8 @@ An apply runs as a four-phase handshake:
 1. The write of ``APPLY`` loads the transfer register and raises the request flop. If a request is in flight the
    apply is queued instead, and it starts with the staging values of that moment once the handshake completes.
 2. The request crosses to ``clk`` through ``smap_sync``. The core copies the transfer register into the armed
-   settings and raises its acknowledge flop. It holds off the copy while a packet-start tone has been taken at the
-   input but has not yet left the entry register.
+   settings and raises its acknowledge flop. It holds off the copy from the edge after the one that takes a
+   packet-start tone until the edge after the one at which that tone leaves the entry register.
 3. The acknowledge crosses back through ``smap_sync``, and the request falls.
 4. The core sees the request low and lowers the acknowledge. The request side sees it low, and the apply is done.
 
