@@ -134,9 +134,9 @@ takes the first tone of input symbol ``2m+1``, if the previous output symbol has
 first tone of output symbol ``2m+1`` enters it at the eighth edge after the one that takes the last tone of input
 symbol ``2m+1``, or at the edge at which the last tone of output symbol ``2m`` leaves it, whichever is later.
 
-A strobe that finds no first tone waiting (the entry register is empty, or holds a tone that is not a symbol's
-first, or the previous symbol is still passing) is ignored for data and sets the sticky status bit ``LATE_SYMBOL``.
-The waiting symbol then waits for the next strobe.
+A strobe is ignored for data and sets the sticky status bit ``LATE_SYMBOL`` if no first tone waits (the entry
+register is empty, or holds a tone that is not a symbol's first), or if the previous tone's ``ceil(16 / LANES)``-cycle
+slot has not ended by the edge after the strobe. The waiting symbol then waits for the next strobe.
 
 Steering load port
 ------------------
@@ -320,7 +320,7 @@ core and a packet start makes them active.
    * - 3
      - ``LATE_SYMBOL``
      - 0
-     - Sticky. A strobe found no symbol waiting. Set at the edge after the one that samples the strobe.
+     - Sticky. A strobe was ignored (see `Symbol timing`_). Set at the edge after the one that samples the strobe.
    * - 4
      - ``STBC_OVERFLOW``
      - 0
@@ -545,7 +545,9 @@ first cycle after that is taken normally.
    ``tin_ready`` stays low until the first apply after the reset is armed. The block then takes and drops tones until
    it takes one with ``tin_packet_start``. That tone and the rest of its packet are processed normally, and the
    dropped tones give no output and set no status bit. A strobe that comes while no first tone waits still sets
-   ``LATE_SYMBOL``, as at any other time. An apply in flight during the reset is taken once the core leaves reset.
+   ``LATE_SYMBOL``, as at any other time. An apply in flight during the reset is armed once the core leaves reset, and
+   so is one that the core armed before the reset if it still sees its request then. A core reset never ends a
+   handshake, so ``APPLY_BUSY`` stays high until the core's acknowledge has been seen low.
    The staging registers and the register port are not touched.
 
 ``cfg_rst_n`` alone
@@ -643,6 +645,14 @@ not taken, while tones, steering words and the core's settings go on. `Resets`_ 
    * - ``rst_n`` alone and register accesses
      - Accesses go on as usual. An apply written during the reset waits, and is armed at edge 4 after the release.
      - ``test=core_reset``, ``test=regs_core_reset``
+   * - ``rst_n`` alone and an apply that the core has armed
+     - An apply armed before edge 4 of the reset is lost with the armed settings, but its handshake goes on. The
+       acknowledge has no reset and falls only once the core sees the request low, so ``APPLY_BUSY`` stays high until
+       then and an apply queued behind it starts only then. The request falls at the third rising edge of ``cfg_clk``
+       after the arm edge, and the core sees it low at the second ``clk`` edge after that. If edge 4 after the release
+       comes no later, the core arms the apply again at edge 4. Otherwise ``CORE_RESET`` stays set and ``tin_ready``
+       low until the next apply is armed.
+     - edge bench ``case=apply_core_reset``, with the reset 2, 3 and 4 edges after the arm edge
    * - ``cfg_rst_n`` alone and register accesses
      - The access taken at edge 2 of the reset is the last, and ``reg_ack`` is low from edge 3. A write taken before
        the reset is lost with the staging registers. The first access after the release is taken at edge 4.

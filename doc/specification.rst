@@ -236,9 +236,11 @@ The block is built with ``LANES`` = 5 (see Sizes from trial synthesis), so ``L``
 same in every mode, because the stages after the entry register are the same in direct and STBC mode, and the
 testbench measures 10 in each of its twelve runs. It is within the bound of 13 cycles.
 
-The strobe is registered once, in a flop placed at its east pin. A waiting first tone begins its cycle 0 at the edge after the strobe
-register loads, so ``tout_valid`` of that tone rises ``L + 1`` edges after the edge that samples the strobe. The
-registered strobe has a full cycle to cross the block to the entry register.
+The strobe is registered once, in a flop placed at its east pin. A waiting first tone begins its cycle 0 at the edge
+after the strobe register loads, so ``tout_valid`` of that tone rises ``L + 1`` edges after the edge that samples the
+strobe. The release is decided from the registered strobe and the slot counter, which must show the previous tone's
+slot ending by that edge, else the strobe is ignored. The registered strobe has a full cycle to cross the block to
+the entry register.
 
 Arithmetic widths and rounding
 ------------------------------
@@ -412,6 +414,13 @@ An apply runs as a four-phase handshake:
    packet-start tone until the edge after the one at which that tone leaves the entry register.
 3. The acknowledge crosses back through ``smap_sync``, and the request falls.
 4. The core sees the request low and lowers the acknowledge. The request side sees it low, and the apply is done.
+
+The acknowledge flop has no reset. It rises only on a copy and falls only once the core sees the request low, so a
+core reset never ends a handshake early and each acknowledge answers its own request. A core reset clears the armed
+settings and sets ``CORE_RESET``. While ``CORE_RESET`` is set the core copies a request that it still sees high even
+if it acknowledged that request before the reset, because the transfer register cannot change until the acknowledge
+has been seen low. At power-up the acknowledge takes its first value at the third ``clk`` edge after the configuration
+reset has driven the request low, which the power-up order of the resets places before the core leaves reset.
 
 The transfer register also carries the apply's ``CLEAR_STICKY`` and ``DISCARD_LOAD`` bits, which act in the core at
 the edge that arms the apply. The copy from the transfer register is a qualified crossing. The transfer register

@@ -532,6 +532,30 @@ def process_packet(symbols, settings, store):
     return output
 
 
+# SYMBOL TIMING
+def slot_cycles(lanes):
+    """Cycles from one tone's cycle 0 to the next tone's earliest cycle 0: ceil(16 / LANES)."""
+    return -(-16 // lanes)
+
+
+def latency(lanes):
+    """Cycles from a tone's cycle 0 to the edge that presents it at the output: T + 6."""
+    return slot_cycles(lanes) + 6
+
+
+def first_tone_output(strobe_edge, previous_cycle0, lanes):
+    """The edge that begins the tout_valid cycle of a waiting first tone whose strobe is sampled at strobe_edge.
+
+    previous_cycle0 is the edge that began the previous tone's cycle 0, or None. The strobe releases the tone only
+    if that tone's slot has ended by the edge after the strobe. Otherwise the result is None: the strobe sets
+    LATE_SYMBOL and the tone waits for the next strobe.
+    """
+    cycle0 = strobe_edge + 1
+    if previous_cycle0 is not None and cycle0 < previous_cycle0 + slot_cycles(lanes):
+        return None
+    return cycle0 + latency(lanes)
+
+
 # TRANSACTION-LEVEL BLOCK
 def merge_applies(controls):
     """The CONTROL word of the single apply into which writes queued behind an apply in flight merge.
@@ -700,7 +724,7 @@ class SmapModel:
 
     # tone ports
     def late_symbol(self):
-        """Records a strobe that found no symbol waiting, which the caller alone can know."""
+        """Records an ignored strobe (see first_tone_output), which the caller alone can know."""
         self.late_symbol_seen = True
 
     def drop_tones(self, tones):
@@ -745,8 +769,9 @@ class SmapModel:
         """rst_n alone: armed and active settings to reset values, CORE_RESET set, sticky and set bits cleared.
 
         The staging registers and the steering contents are kept. A load in progress ends, and tones are
-        dropped until a packet start. An apply in flight during the reset is modelled by calling apply() after
-        this.
+        dropped until a packet start. An apply in flight during the reset, and one armed before it whose request the
+        core still sees when it leaves reset, are modelled by calling apply() after this. One whose request the
+        core no longer sees is lost, and CORE_RESET stays set until the next apply.
         """
         self.armed = Settings.reset()
         self.active = Settings.reset()

@@ -653,6 +653,18 @@ def stbc_overflow_status():
 
 
 @test
+def strobe_inside_the_previous_slot():
+    expect(sm.slot_cycles(5), 4)
+    expect(sm.latency(5), 10)
+    expect(sm.latency(4), 10)
+    expect(sm.first_tone_output(20, None, 5), 31)
+    previous = 11
+    expect([sm.first_tone_output(previous + gap, previous, 5) for gap in range(1, 5)], [None, None, 25, 26])
+    expect(sm.first_tone_output(previous, previous, 8), None)
+    expect(sm.first_tone_output(previous + 1, previous, 8), 21)
+
+
+@test
 def packet_markers_checked():
     store = sm.SteeringStore()
     load_matrix(store, 0, 0, diagonal((16384, 0)))
