@@ -135,6 +135,7 @@ ci:
 	step reset_sync checks/reset_sync.sh; \
 	step sram_access checks/sram_access.sh $(CI_DIR)/sram_access; \
 	step tag_bench tests/run_tag_bench.sh $(CI_DIR)/tag_bench; \
+	step edge_bench tests/run_edge_bench.sh $(CI_DIR)/edge_bench; \
 	step flow $(MAKE) --no-print-directory ci-flow THREADS=$(THREADS); \
 	step signoff_function signoff run signoff/smap.toml --only lock,design,bench,mutants,coverage,placement,goals \
 	  -D stage=global_place --out $(CI_DIR)/function; \

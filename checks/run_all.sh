@@ -126,6 +126,10 @@ judge sram_access $? "$logs/sram_access.log"
 tests/run_tag_bench.sh build/checks/tag_bench/$name > "$logs/tag_bench.log" 2>&1
 judge tag_bench $? "$logs/tag_bench.log"
 
+# EDGE BENCH
+tests/run_edge_bench.sh build/checks/edge_bench/$name > "$logs/edge_bench.log" 2>&1
+judge edge_bench $? "$logs/edge_bench.log"
+
 # SCAN FLUSH
 if [ ! -f "$build/$release.v" ]; then
     cannot_run scan_flush "no final netlist $build/$release.v"

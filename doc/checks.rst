@@ -46,8 +46,8 @@ writes nor tests them.
      - the RTL of bf3fd2c (no load protection, first-word marker, synchronous reset assertion or drop after a core reset), in a scratch copy
      - ``sld_ready high while the load set is complete or there is none``, ``packet 1 output tone 0 mismatch``, ``tin_ready fell at edge 1 of the core reset, before the ready reset``, ``packet 2 output tone 0 mismatch``
    * - sign-off's faults check
-     - 33 patches in ``tests/faults/``: one per serious design review row (R7 twice), per later bench case, the five of the clip status (E1, E4, E5 and two gaps) and the six of 1.3 (P4, P7, three of P6 and P6's adopt term)
-     - each caught by a bench run, ``tests/run_tag_bench.sh``, ``checks/sram_access.sh`` or ``checks/reset_sync.sh`` (the whole sign-off's count is in ``runs/16_layout_1_3.rst``)
+     - 35 patches in ``tests/faults/``: one per serious design review row (R7 twice), per later bench case, the five of the clip status (E1, E4, E5 and two gaps), the six of 1.3 (P4, P7, three of P6 and P6's adopt term) and the two of 1.4 (an acknowledge cleared by a core reset, a strobe released inside the previous slot)
+     - each caught by a bench run, ``tests/run_tag_bench.sh``, ``tests/run_edge_bench.sh``, ``checks/sram_access.sh`` or ``checks/reset_sync.sh`` (the whole sign-off's count is in ``runs/17_release_1_4.rst``)
    * - ``flow/scripts/eco_check.tcl``
      - the first ``7_eco`` of the clean run, whose routing sign-off failed
      - the same five M2 corner spacing markers that sign-off's routing check gave, ``5 on routed nets, 10 nets to route again``
@@ -60,6 +60,9 @@ writes nor tests them.
    * - ``tests/run_tag_bench.sh`` (further bench of the top)
      - fault ``p4_tag_without_write_clear`` (the tag stays valid across a write into its set); fault ``p7_hit_loads_matrix`` (the matrix register loads on a tag hit)
      - ``failed: arm_edge``; ``failed: group_once two_applies``, ``FAIL tag_bench``
+   * - ``tests/run_edge_bench.sh`` (further bench of the top)
+     - the RTL before the 1.4 mend (9758b42), in a scratch copy; faults ``edge_ack_reset`` and ``edge_strobe_slot``
+     - ``apply B was never armed``, ``STATUS 00000000 read at clk edge 133, before apply B is armed, shows APPLY_BUSY low`` (96 errors, reset 2 to 4 edges after the arm) and ``tout_valid in the cycle from edge 114, expected from edge 121`` (4 errors); ``failed: apply_core_reset``; ``failed: strobe_slot``
    * - ``checks/sram_access.sh``
      - faults ``p6_tag_never_valid``, ``p6_compare_unequal``, ``p6_stbc_gate_open`` and ``p6_adopt_without_read``, each of which changes no output
      - ``runs differ from the expected accesses``, ``FAIL sram_access`` (``p6_adopt_without_read``: in ``test=errors``)

@@ -41,7 +41,7 @@ reason = "each reset enters only the first stage of smap_reset_sync in its own c
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_settings.u_request_sync.async_in[0]_reg", "u_regs.u_ack_sync.async_in[0]_reg", "active_set_reg", "core_reset_reg", "core_status[*]_reg", "late_symbol_sticky_reg", "ru_error_sticky_reg", "stbc_overflow_sticky_reg", "clipped_sticky[*]_reg"]
-reason = "the apply request, its acknowledge and the core status bits, the clip bits among them, are levels held for many cycles of the receiving clock, each through a two-flop smap_sync"
+reason = "the apply request and its acknowledge are a four-phase handshake, each level held until the other side has seen it through its two-flop smap_sync; the acknowledge has no reset, so a core reset never cuts a handshake, and the short acknowledge that a request dropped by cfg_rst_n can still draw has fallen before the configuration logic leaves reset. The core status bits, the clip bits among them, are levels held for many cycles of cfg_clk, each through a two-flop smap_sync"
 
 [[crossing]]
 scheme = "qualified"
@@ -77,6 +77,15 @@ top = "smap_tag_tb"
 files = ["tb/smap_tag_tb.sv"]
 inc = ["tests"]
 plusargs = ["+case=group_once", "+case=next_group", "+case=new_set", "+case=arm_edge", "+case=two_applies", "+case=core_reset", "+case=stbc"]
+timescale = "1ns/1ps"
+
+# EDGE BENCH
+# A queued apply behind one that a core reset cuts, swept over reset edges and cfg_clk phases, and strobes inside
+# the previous tone's slot in direct and STBC mode.
+[[extra_bench]]
+top = "smap_edge_tb"
+files = ["tb/smap_edge_tb.sv"]
+plusargs = ["+case=apply_core_reset", "+case=strobe_slot"]
 timescale = "1ns/1ps"
 
 # POWER
@@ -236,3 +245,14 @@ says = "runs differ from the expected accesses"
 patch = "tests/faults/p6_adopt_without_read.patch"
 command = "checks/sram_access.sh"
 says = "runs differ from the expected accesses"
+
+# The two defects that the edge bench was written to find, each brought back alone.
+[[fault]]
+patch = "tests/faults/edge_ack_reset.patch"
+command = "tests/run_edge_bench.sh"
+says = "failed: apply_core_reset"
+
+[[fault]]
+patch = "tests/faults/edge_strobe_slot.patch"
+command = "tests/run_edge_bench.sh"
+says = "failed: strobe_slot"
