@@ -58,18 +58,18 @@ derates.
      - FF min
      - FF max
    * - ``clk``
-     - 194.2
-     - 283.8
-     - 123.1
-     - 180.0
+     - 189.0
+     - 283.6
+     - 120.4
+     - 178.5
    * - ``cfg_clk``
-     - 142.1
-     - 189.9
-     - 83.9
-     - 110.3
+     - 137.1
+     - 178.9
+     - 81.3
+     - 105.4
 
-On the falling edge the ranges are 208.5 to 311.6 ps (``clk``) and 151.4 to 199.6 ps (``cfg_clk``) at SS, and
-129.6 to 190.3 ps and 85.9 to 113.7 ps at FF.
+On the falling edge the ranges are 203.2 to 318.0 ps (``clk``) and 146.5 to 185.6 ps (``cfg_clk``) at SS, and
+126.3 to 186.0 ps and 83.8 to 108.3 ps at FF.
 
 The port budgets count from the mean clock arrival at our registers, not from our clock pin. The chip's clock tree
 must therefore reach our clock pin earlier than the chip's own registers, by a balance ``R`` measured from our clock
@@ -86,20 +86,20 @@ meets its budget for any ``R`` in the windows below.
      - Within the insertion delay
    * - ``clk``
      - SS
-     - 171.1 (``tin_valid`` hold) to 361.6 (``sld_valid`` setup)
-     - 194.2 to 283.8
+     - 172.2 (``tin_data[72]`` hold) to 363.7 (``sld_valid`` setup)
+     - 189.0 to 283.6
    * - ``clk``
      - FF
-     - 119.2 (``tin_valid`` hold) to 382.5 (``sld_valid`` setup)
-     - 123.1 to 180.0
+     - 121.9 (``tin_data[72]`` hold) to 386.6 (``sld_valid`` setup)
+     - 121.9 to 178.5
    * - ``cfg_clk``
      - SS
-     - 94.7 (``reg_wdata[31]`` hold) to 1948.5 (``reg_addr[1]`` setup)
-     - 142.1 to 189.9
+     - 100.3 (``reg_wdata[5]`` hold) to 2057.3 (``reg_addr[4]`` setup)
+     - 137.1 to 178.9
    * - ``cfg_clk``
      - FF
-     - 68.7 (``reg_wdata[31]`` hold) to 2435.0 (``reg_addr[1]`` setup)
-     - 83.9 to 110.3
+     - 67.2 (``scan_in[12]`` hold) to 2483.5 (``reg_addr[4]`` setup)
+     - 81.3 to 105.4
 
 The table below gives the worst arc of each port group. Inputs show setup and hold, and outputs show clock-to-output
 at the 4 fF port load of the specification. The window columns give the range of ``R`` over which the group meets its
@@ -119,101 +119,101 @@ budget.
    * - ``tin_`` inputs (118)
      - ``clk``
      - 450
-     - setup 0.4, hold 163.1
-     - 171.1 to 519.6
-     - setup -17.6, hold 111.2
-     - 119.2 to 537.6
+     - setup 45.5, hold 164.2
+     - 172.2 to 474.5
+     - setup 1.9, hold 113.9
+     - 121.9 to 518.1
    * - ``tin_ready``
      - ``clk``
      - 450
-     - 575.6
-     - from 55.6
-     - 334.1
-     - from -185.9
+     - 503.2
+     - from -16.8
+     - 286.1
+     - from -233.9
    * - ``tout_`` outputs (118)
      - ``clk``
      - 650
-     - 469.2
-     - from 149.2
-     - 274.4
-     - from -45.6
+     - 460.2
+     - from 140.2
+     - 267.4
+     - from -52.6
    * - ``tout_strobe``
      - ``clk``
      - 650
-     - setup -92.6, hold 125.3
-     - 133.3 to 412.6
-     - setup -71.3, hold 91.2
-     - 99.2 to 391.3
+     - setup -106.1, hold 146.7
+     - 154.7 to 426.1
+     - setup -79.6, hold 98.2
+     - 106.2 to 399.6
    * - ``sld_`` inputs (140)
      - ``clk``
      - 550
-     - setup 58.4, hold 132.8
-     - 140.8 to 361.6
-     - setup 37.5, hold 101.2
-     - 109.2 to 382.5
+     - setup 56.3, hold 161.8
+     - 169.8 to 363.7
+     - setup 33.4, hold 108.8
+     - 116.8 to 386.6
    * - ``sld_ready``
      - ``clk``
      - 550
-     - 500.3
-     - from 80.3
-     - 293.1
-     - from -126.9
+     - 526.7
+     - from 106.7
+     - 299.8
+     - from -120.2
    * - ``reg_`` inputs (42)
      - ``cfg_clk``
      - 2000
-     - setup 1021.5, hold 86.7
-     - 94.7 to 1948.5
-     - setup 535.0, hold 60.7
-     - 68.7 to 2435.0
+     - setup 912.7, hold 92.3
+     - 100.3 to 2057.3
+     - setup 486.5, hold 57.8
+     - 65.8 to 2483.5
    * - ``reg_`` outputs (33)
      - ``cfg_clk``
      - 2000
-     - 356.2
-     - from -2613.8
-     - 197.1
-     - from -2772.9
+     - 363.7
+     - from -2606.3
+     - 200.8
+     - from -2769.2
    * - ``rst_n``
      - ``clk``
      - 400
-     - setup -76.4, hold 107.6
-     - 115.6 to 646.4
-     - setup -64.4, hold 82.8
-     - 90.8 to 634.4
+     - setup -108.1, hold 139.8
+     - 147.8 to 678.1
+     - setup -82.9, hold 102.0
+     - 110.0 to 652.9
    * - ``cfg_rst_n``
      - ``cfg_clk``
      - 2000
-     - setup -38.5, hold 65.5
-     - 73.5 to 3008.5
-     - setup -33.4, hold 51.3
-     - 59.3 to 3003.4
+     - setup -52.2, hold 78.8
+     - 86.8 to 3022.2
+     - setup -39.9, hold 56.9
+     - 64.9 to 3009.9
    * - ``scan_in`` 0 to 10
      - ``clk``
      - 400
-     - setup -75.9, hold 143.0
-     - 151.0 to 645.9
-     - setup -59.4, hold 98.4
-     - 106.4 to 629.4
+     - setup -80.7, hold 159.5
+     - 167.5 to 650.7
+     - setup -62.8, hold 107.3
+     - 115.3 to 632.8
    * - ``scan_out`` 0 to 10
      - ``clk``
      - 400
-     - 452.1
-     - from -117.9
-     - 265.3
-     - from -304.7
+     - 456.3
+     - from -113.7
+     - 266.5
+     - from -303.5
    * - ``scan_in`` 11 to 15
      - ``cfg_clk``
      - 2000
-     - setup -21.5, hold 82.9
-     - 90.9 to 2991.5
-     - setup -19.5, hold 55.5
-     - 63.5 to 2989.5
+     - setup -28.3, hold 84.7
+     - 92.7 to 2998.3
+     - setup -24.4, hold 59.2
+     - 67.2 to 2994.4
    * - ``scan_out`` 11 to 15
      - ``cfg_clk``
      - 2000
-     - 303.5
-     - from -2666.5
-     - 167.8
-     - from -2802.2
+     - 312.0
+     - from -2658.0
+     - 175.6
+     - from -2794.4
 
 The scan figures are those of the functional view, in which ``scan_en`` and ``scan_mode`` are held at 0.
 
