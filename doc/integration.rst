@@ -34,9 +34,9 @@ five files to the Interface document and to the targets of the specification.
        register nearest the mean clock arrival as its reference pin, so these files serve timing of the netlist with
        its SPEF, not of the Liberty model.
 
-The figures in the rest of this section come from the views of the 1.3 layout in ``views/``. The release run of
-``runs/16_layout_1_3.rst`` (a fresh clone, ``make signoff`` with an empty build) built them from its ``7_eco``; they
-are byte-equal to the ones that ``make views`` copied from the main build. Sign-off's rebuilt check found the
+The figures in the rest of this section come from the views of the 1.4 layout in ``views/``, which ``make views``
+copied from the main build's ``7_eco`` (``runs/17_release_1_4.rst``); the release run there (a fresh clone, ``make
+signoff`` with an empty build) rebuilt them. Sign-off's rebuilt check found the
 committed files equal to the rebuilt ones (5 of 5), and ``checks/views.py`` passed the rebuilt files (69 passed, 0
 failed). The tables below are written by ``doc/integration_tables.py`` from that run's ``checks/views.py`` log.
 
@@ -220,9 +220,9 @@ The scan figures are those of the functional view, in which ``scan_en`` and ``sc
 No port path starts or ends at an SRAM, so none of the figures above rests on the typical-only SRAM views. The
 internal paths through the SRAMs do, and the block's own timing figures for them are estimates.
 
-The block's own margins are thin for setup and modest for hold. At sign-off of the 1.3 layout, setup at SS is
-+15.6 ps (the multiply stage of ``u_pipe.lane[1]``; 1.2: +2.6 ps) and hold at FF +8.5 ps, at an SRAM write-data pin
-(``u_steer.gen_row[0].u_ram.u_ram/wd_in[14]``; 1.2: +7.7 ps at a scan link). The ECO round repairs hold to 9 ps in
+The block's own margins are thin for setup and modest for hold. At sign-off of the 1.4 layout, setup at SS is
++7.1 ps (the multiply stage of ``u_pipe.lane[0]``; 1.3: +15.6 ps) and hold at FF +9.3 ps, at a scan link in the STBC
+buffer (``u_stbc.hold_sts[7]_reg/SI``; 1.3: +8.5 ps at an SRAM write-data pin). The ECO round repairs hold to 9 ps in
 its own view, so that sign-off keeps at least +5 ps at FF. A chip-level timing run that reads the block flat, with
 its netlist and SPEF, may find hold inside the block a few ps worse than the block alone did, from the chip's clock
 at our pin and its own parasitics at the boundary; those 5 ps are the block's allowance for it. Such a run must
@@ -248,12 +248,11 @@ In version 1.2 ``views/`` held the views of the clip-status ECO layout (``build/
 - Timing inside the block: hold at FF is +7.7 ps (1.1: +9.0 ps), at a scan link of the change; the 5 ps allowance for a flat
   chip-level run holds with 2.7 ps to spare. The release run's figures are in the README.
 
-What version 1.3 changes
+What version 1.3 changed
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Version 1.3 is a new synthesis and layout of the RTL with the clip status folded in, on 1.1's outline, pins, macro
-placement and power grid. ``views/`` holds the views of its layout, built by ``make handoff`` and copied by ``make
-views``; ``smap``'s rebuilt check holds them to the layout.
+Version 1.3 was a new synthesis and layout of the RTL with the clip status folded in, on 1.1's outline, pins, macro
+placement and power grid, with each SRAM macro behind a clock gate of its own.
 
 - No port, pin shape, pin order or outline changes: ``smap.lef`` is byte-equal to 1.1's and 1.2's. ``STATUS`` and
   every other register, output value, latency and rate are those of 1.2.
@@ -261,7 +260,7 @@ views``; ``smap``'s rebuilt check holds them to the layout.
   490 pins; the largest moves are 143 ps on the clock-to-output of ``scan_out[1]``, 527.5 to 384.9 ps, 109 ps on the
   setup of ``reg_addr[1]`` and 105 ps on the clock-to-output of ``tin_ready``, 464.3 to 569.4 ps). The clock
   insertion delay at the registers fell (``clk`` at SS: largest 283.8 ps against 317.8 ps). The top's port budgets
-  and its balance ``R`` must be read again from these views; the tables above are those of the 1.3 views.
+  and its balance ``R`` had to be read again.
 - SDC: the budgets are unchanged; each port delay's reference pin is again the register nearest the new tree's mean
   arrival, so the pin names in the SDC changed.
 - Power: each SRAM macro is clocked through a gate of its own, and the steering macros are read once per 16-tone
@@ -271,6 +270,31 @@ views``; ``smap``'s rebuilt check holds them to the layout.
   macros' Liberty part to about 0.17 mW each and the STBC macros' to their leakage in direct mode.
 - Scan: each SRAM gate is held open by ``scan_mode`` like the register gates, so scan and memory tests see the
   macros clocked in every cycle.
+
+What version 1.4 changes
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Version 1.4 is a new synthesis and layout of the RTL with two fixes, on the same outline, pins, macro placement and
+power grid. ``views/`` holds the views of its layout, built by ``make handoff`` and copied by ``make views``;
+``smap``'s rebuilt check holds them to the layout.
+
+- Apply and core reset: a core reset no longer ends an apply handshake. An apply queued behind one that a core reset
+  cuts is now armed, and ``APPLY_BUSY`` stays high until it is. An apply armed just before a core reset is armed
+  again after the release if the core still sees its request. The Interface document gives the edges under
+  Requests that meet.
+- Strobes: a strobe whose tone could not begin its cycle 0 at the edge after the strobe, because the previous tone's
+  ``ceil(16 / LANES)``-cycle slot had not ended, is now ignored and sets ``LATE_SYMBOL``, and the tone waits for the
+  next strobe. In 1.3 such a tone left one or two cycles late with no status. A strobe sampled at or after the edge
+  that begins the last cycle of the previous tone's slot behaves as in 1.3.
+- No port, pin shape, pin order or outline changes: ``smap.lef`` is byte-equal to 1.3's. Registers, output values,
+  latency and rate are otherwise those of 1.3.
+- Liberty: every pin's arcs moved with the new layout (``smap_ss.lib`` against 1.3's: all 490 pins). The largest
+  moves are 152.8 ps on the setup of ``reg_addr[1]`` (1,021.5 to 868.8 ps), 76.7 ps on the setup of
+  ``tin_packet_start``, 68.8 ps on ``sld_data[39]`` and 67.3 ps on the clock-to-output of ``tout_ru[2]`` (422.8 to
+  355.5 ps); the ``clk`` insertion moved by at most 6.4 ps. The top's port budgets and its balance ``R`` must be
+  read again from these views; the tables above are those of the 1.4 views.
+- SDC: the budgets are unchanged; the reference pins follow the new tree, so pin names in the SDC changed.
+- Power and drop: 53.8 mW at SS over the workload window (1.3: 53.9 mW), 1.71% on VDD and 1.68% on VSS.
 
 Clocks and resets
 -----------------
@@ -345,9 +369,9 @@ The block's supplies are the M9 straps, which are its pins. M8 and M9 carry only
 M1 to M7. The static drop limit of 3% per rail is the block's own, and the chip's bump and package drop comes on top
 of it. The drop was analysed with 5 mW in each 256x128 macro and 7 mW in each 2048x39 macro.
 
-On the 1.3 layout ``7_eco`` (``runs/16_layout_1_3.rst``) sign-off gave 53.9 mW at SS over the workload's traffic
+On the 1.4 layout ``7_eco`` (``runs/17_release_1_4.rst``) sign-off gave 53.8 mW at SS over the workload's traffic
 window (34.9 mW of it in the SRAMs: the 34.0 mW allowance and 0.95 mW from their Liberty views; 2.6 mW in the clock
-tree, 1.5 mW leakage) and a static drop of 1.68% (10.6 mV) on VDD, at a leaf clock buffer, and 1.68% (10.6 mV) on VSS,
+tree, 1.5 mW leakage) and a static drop of 1.71% (10.8 mV) on VDD, at a leaf clock buffer, and 1.68% (10.6 mV) on VSS,
 at the SRAM ``u_steer.gen_row[3].u_ram``. Both are estimates, because the SRAM power is the specification's figure
 plus the views' own. In 1.1 and 1.2 the figures were 70.8 mW, 2.26% and 2.51%.
 

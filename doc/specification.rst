@@ -987,10 +987,10 @@ the gate next to the macro's clock pin. The macro pins then arrive one buffer de
 gate, and hold at the macro inputs keeps its margin. The clock latency check reports the macro pins' insertion
 against the earliest register.
 
-On the 1.3 layout the pins arrive at 200.9 to 217.4 ps at SS, the latest 6.5 ps after the earliest register
-(211.0 ps) and 15.7 ps before the first percentile of the registers, so the lead on every register is not kept. Hold
+On the 1.4 layout the pins arrive at 195.7 to 213.3 ps at SS, the latest 2.7 ps after the earliest register
+(210.7 ps) and 20.9 ps before the first percentile of the registers, so the lead on every register is not kept. Hold
 at the macro inputs does not need it: the hold repair after the tree (to 12 ps, with the 8 ps margin at the SRAM
-clock pins) and in the ECO round (to 9 ps) gave +8.5 ps at FF (``runs/16_layout_1_3.rst``).
+clock pins) and in the ECO round (to 9 ps) gave +9.5 ps at FF (``runs/17_release_1_4.rst``; 1.3: +8.5 ps).
 
 The gate's enable is timed against that earlier gate clock. For a steering macro the enable is the tone read
 (from the entry register's valid flop) and the 8-bit compare of the read address with the tag, or the write enable

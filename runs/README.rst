@@ -558,3 +558,13 @@ macros. The record column names the file in this folder that tells the story of 
      - 0 (sign-off's drc, lvs and routing)
      - layout and figures equal to the first release run's; 2,662 hold buffers; every 1.3 target met
      - ``16_layout_1_3.rst``
+   * - 1.4 whole run on the main build (RTL of ``870fd97``), ``make signoff`` with ``--record`` from an empty build
+     - 5
+     - 7_eco, hand-off views (committed in ``1b8e5d3``), whole sign-off (FAIL: only ``rebuilt``, on 1.3's committed views; 29 passed), own checks 11 of 11
+     - +7.1
+     - 0
+     - +9.3
+     - 0
+     - 0 (sign-off's drc, lvs and routing)
+     - 49,361 synthesized, 2,222 hold buffers, 7,508.4 um2; 53.785 mW, drop 1.71% and 1.68%
+     - ``17_release_1_4.rst``
