@@ -150,6 +150,30 @@ The layout moved as a whole with the new synthesis. Setup at SS kept 7.1 ps in t
 inside the 0 to 150 ps window. The hold repair needed 440 fewer buffers. Why the tree and route gave these
 differences was not traced.
 
+Release run, ``1b8e5d3``
+------------------------
+
+A fresh clone of ``1b8e5d3`` (the views and recorded figures committed) in ``/work``, beside the locked limits, with
+``build/`` an empty link to a new folder under /var/cache, ran ``make signoff THREADS=8 SIGNOFF_FLAGS="-j 12
+--release"`` from 18:20 to 19:43 (4,989 s). Beside it ran a ``make ci THREADS=4`` in another fresh clone (11
+passed, 698 s) during its first half, and the writing of documents. It ended::
+
+  SIGNOFF PASS smap: 31 passed; not applicable: frozen, antenna, levels
+  PASS  lock         3 of 3 items passed
+  PASS  rebuilt      5 of 5 items passed
+  PASS  size         2 of 2 items passed
+  PASS  faults       35 of 35 items passed
+  PASS  record       20 of 20 items passed
+  11 passed, 0 failed
+  smap signoff exit 0
+  smap checks exit 0
+  make exit 0 after 4989 s
+
+This is the verdict of version 1.4. Its ``7_eco.def`` is byte-equal to the main build's, its hand-off views to
+``views/``, and every sign-off figure equals the main build's. Coverage by the locked bench alone, which binds at a
+release: 99.4% of lines and 98.2% of branches. Stage times: synthesis 115 s, global placement 330 s, tree 208 s,
+route 2,003 s, final 156 s, ECO round 521 s, views 99 s.
+
 Not measured on this layout
 ---------------------------
 

@@ -568,3 +568,13 @@ macros. The record column names the file in this folder that tells the story of 
      - 0 (sign-off's drc, lvs and routing)
      - 49,361 synthesized, 2,222 hold buffers, 7,508.4 um2; 53.785 mW, drop 1.71% and 1.68%
      - ``17_release_1_4.rst``
+   * - 1.4 release run, fresh clone of ``1b8e5d3`` beside the locked limits, ``make signoff`` with ``--release``
+     - 5
+     - 7_eco, hand-off views, whole sign-off (SIGNOFF PASS with --release, 31 passed), own checks 11 of 11
+     - +7.1
+     - 0
+     - +9.3
+     - 0
+     - 0 (sign-off's drc, lvs and routing)
+     - layout and figures equal to the main build's; every 1.4 target met
+     - ``17_release_1_4.rst``
