@@ -174,6 +174,12 @@ This is the verdict of version 1.4. Its ``7_eco.def`` is byte-equal to the main 
 release: 99.4% of lines and 98.2% of branches. Stage times: synthesis 115 s, global placement 330 s, tree 208 s,
 route 2,003 s, final 156 s, ECO round 521 s, views 99 s.
 
+CI on the declaring commit
+--------------------------
+
+``.ci/run`` in a fresh clone of ``79a5465``, the commit that declares 1.4, with an empty HOME and nothing else on the
+machine, gave ``11 passed, 0 failed`` and exited 0 after 817 s.
+
 Not measured on this layout
 ---------------------------
 

@@ -106,8 +106,8 @@ The test command, which `.ci/run` runs, is `make ci`. It runs the model's self-t
 table and vectors, the X and reset synchronizer checks, the SRAM access count, the tag bench, the edge bench, the
 flow through global placement with its stops and the floorplan check, `signoff run signoff/smap.toml --only
 lock,design,bench,mutants,coverage,placement,goals -D stage=global_place` and `signoff run --early` on that database,
-and ends with `N passed, M failed`. The 35 planted faults (`tests/faults/`) are left to the whole sign-off. `make ci
-THREADS=4` in a fresh clone of 378833f with an empty HOME gave `11 passed, 0 failed` in 698 s, beside the release run.
+and ends with `N passed, M failed`. The 35 planted faults (`tests/faults/`) are left to the whole sign-off. On the
+commit that declares 1.4, `.ci/run` in a fresh clone with an empty HOME gave `11 passed, 0 failed` in 817 s.
 
 The own checks, for what `signoff` does not measure, are run by `checks/run_all.sh`: X after reset, the reset
 synchronizer, the scan flush through all 16 chains, per-stage setup slack, the SLVT share, the clock insertion at the
