@@ -24,8 +24,8 @@ macros along the north edge, the tone pipeline in the centre and south.
 with `--release`, the locked limits compared, nothing pending and the own checks 11 of 11, in one clean `make
 signoff THREADS=8 SIGNOFF_FLAGS="-j 12 --release"` of a fresh clone beside the locked limits with an empty `build/`
 (4,989 s, `runs/17_release_1_4.rst`). It mends two defects of 1.3: a core reset no longer ends an apply
-handshake, so an apply queued behind one that the reset cuts is armed, and a strobe that comes before the previous
-tone's slot has ended is ignored and sets `LATE_SYMBOL` instead of releasing its tone late. The Interface document
+handshake, so an apply queued behind one that the reset cuts is armed, and a strobe that comes while the previous
+tone's slot cannot end by the next edge is ignored and sets `LATE_SYMBOL` instead of releasing its tone late. The Interface document
 gives both rules; `doc/integration.rst` says what changes for the chip.
 
 **Version 1.3** is signed off at commit 6090d06 (`runs/16_layout_1_3.rst`), **1.2** at f4fe23b
