@@ -132,7 +132,8 @@ mode. The later tones of the symbol follow as they arrive, one every ``ceil(16 /
 In STBC mode the first tone of output symbol ``2m`` is in the read register at the sixth edge after the one that
 takes the first tone of input symbol ``2m+1``, if the previous output symbol has left the read register by then. The
 first tone of output symbol ``2m+1`` enters it at the eighth edge after the one that takes the last tone of input
-symbol ``2m+1``, or at the edge at which the last tone of output symbol ``2m`` leaves it, whichever is later.
+symbol ``2m+1`` (the sixth if that tone is past the 1024th), or at the edge at which the last tone of output symbol
+``2m`` leaves it, whichever is later.
 
 A strobe is ignored for data and sets the sticky status bit ``LATE_SYMBOL`` if no first tone waits (the entry
 register is empty, or holds a tone that is not a symbol's first), or if the previous tone's ``ceil(16 / LANES)``-cycle
